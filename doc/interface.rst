@@ -1,0 +1,487 @@
+Interface
+=========
+
+This page lists every port and register of ``aca_top`` and of its two
+partitions, and what you see when requests meet on one address or resource.
+The behaviour behind them is given in :doc:`specification`.
+
+Top-level ports
+---------------
+
+All inputs except the clocks and resets are sampled on the rising edge of
+their clock. All outputs change only after a rising edge of their clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Description
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - south
+     - core clock, 1.25 GHz
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - south
+     - core reset, active low
+   * - ``desc_valid``
+     - in
+     - 1
+     - core
+     - west
+     - a descriptor is offered; the pipe never waits
+   * - ``desc_key``
+     - in
+     - 104
+     - core
+     - west
+     - flow key
+   * - ``desc_length``
+     - in
+     - 14
+     - core
+     - west
+     - packet length in bytes
+   * - ``desc_class``
+     - in
+     - 4
+     - core
+     - west
+     - traffic class (used from revision B0)
+   * - ``est_valid``
+     - out
+     - 1
+     - core
+     - west
+     - estimate return, 11 cycles after its descriptor
+   * - ``est_bytes``
+     - out
+     - 19
+     - core
+     - west
+     - smallest byte estimate of the four rows, normalized ``{exponent, mantissa}``
+   * - ``est_packets``
+     - out
+     - 19
+     - core
+     - west
+     - smallest packet estimate of the four rows, normalized
+   * - ``est_heavy``
+     - out
+     - 1
+     - core
+     - west
+     - bytes or packets heavy in all four rows
+   * - ``m_axis_tvalid``
+     - out
+     - 1
+     - core
+     - south
+     - AXI4-Stream beat valid
+   * - ``m_axis_tready``
+     - in
+     - 1
+     - core
+     - south
+     - AXI4-Stream beat taken
+   * - ``m_axis_tdata``
+     - out
+     - 64
+     - core
+     - south
+     - beat data
+   * - ``m_axis_tlast``
+     - out
+     - 1
+     - core
+     - south
+     - last beat of a packet
+   * - ``m_axis_tdest``
+     - out
+     - 1
+     - core
+     - south
+     - 0 for a sweep packet, 1 for a report
+   * - ``apb_pclk``
+     - in
+     - 1
+     -
+     - south
+     - APB clock, 100 MHz
+   * - ``apb_presetn``
+     - in
+     - 1
+     - async
+     - south
+     - APB reset, active low
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1 each
+     - APB
+     - south
+     - APB4 control
+   * - ``apb_paddr``
+     - in
+     - 12
+     - APB
+     - south
+     - byte address; bits 1:0 are ignored
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - APB
+     - south
+     - write data
+   * - ``apb_pstrb``
+     - in
+     - 4
+     - APB
+     - south
+     - write strobes; only 4'b1111 is accepted
+   * - ``apb_pprot``
+     - in
+     - 3
+     - APB
+     - south
+     - ignored
+   * - ``apb_prdata``
+     - out
+     - 32
+     - APB
+     - south
+     - read data, valid while ``apb_pready`` is high
+   * - ``apb_pready``
+     - out
+     - 1
+     - APB
+     - south
+     - access ends
+   * - ``apb_pslverr``
+     - out
+     - 1
+     - APB
+     - south
+     - access failed
+   * - ``epoch_tick``
+     - in
+     - 1
+     - core
+     - notch
+     - a one-cycle pulse ends the epoch
+   * - ``scan_en``
+     - in
+     - 1
+     - both
+     - south
+     - scan shift enable
+   * - ``scan_mode``
+     - in
+     - 1
+     - both
+     - south
+     - test mode: bypasses the reset synchronizers
+   * - ``scan_in``
+     - in
+     - 5
+     - both
+     - south
+     - chain inputs; 0 to 3 core, 4 APB
+   * - ``scan_out``
+     - out
+     - 5
+     - both
+     - south
+     - chain outputs
+
+Partition ports
+---------------
+
+``aca_tile``
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``core_clk``
+     - in
+     - 1
+     - core clock
+   * - ``core_rst_n``
+     - in
+     - 1
+     - registered synchronous reset, active low
+   * - ``upd_op``
+     - in
+     - 3
+     - operation (see the specification's Operations section)
+   * - ``upd_index``
+     - in
+     - 11
+     - row index: word 10:3, bucket 2:0
+   * - ``upd_length``
+     - in
+     - 14
+     - length, or the two bit numbers of an injection
+   * - ``upd_class``
+     - in
+     - 4
+     - class (revision B0)
+   * - ``upd_random``
+     - in
+     - 32
+     - random word of the row
+   * - ``ret_valid``
+     - out
+     - 1
+     - row estimate valid, at edge 8 of an update
+   * - ``ret_bytes``, ``ret_packets``
+     - out
+     - 19 each
+     - normalized row estimates
+   * - ``swp_valid``
+     - out
+     - 1
+     - sweep data beat
+   * - ``swp_data``
+     - out
+     - 16
+     - sweep data
+   * - ``ecc_corrected``, ``ecc_uncorrectable``
+     - out
+     - 1 each
+     - one-cycle ECC event pulses
+   * - ``scan_en``, ``scan_mode``
+     - in
+     - 1 each
+     - test controls
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4 each
+     - scan chains
+
+``aca_frontend``
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``core_clk``, ``core_rst_n``
+     - in
+     - 1 each
+     - clock and registered synchronous reset
+   * - ``desc_valid``, ``desc_key``, ``desc_length``, ``desc_class``
+     - in
+     - 1, 104, 14, 4
+     - descriptor, as at the top
+   * - ``est_valid``, ``est_bytes``, ``est_packets``, ``est_heavy``
+     - out
+     - 1, 19, 19, 1
+     - estimate return at edge 10
+   * - ``upd_op``, ``upd_length``, ``upd_class``
+     - out
+     - 3, 14, 4
+     - fields common to all rows
+   * - ``rowK_upd_index``, ``rowK_upd_random``
+     - out
+     - 11, 32
+     - row K's index and random word, K = 0 to 3
+   * - ``rowK_ret_valid``, ``rowK_ret_bytes``, ``rowK_ret_packets``
+     - in
+     - 1, 19, 19
+     - row K's return
+   * - ``cfg_valid``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
+     - in
+     - 1, 1, 10, 32
+     - register access from the top; ``cfg_addr`` is the word address
+       (``apb_paddr[11:2]``)
+   * - ``cfg_ready``, ``cfg_rdata``
+     - out
+     - 1, 32
+     - access ends; read data valid with ``cfg_ready``
+   * - ``sweep_valid``, ``sweep_addr``
+     - in
+     - 1, 8
+     - sweep operation request
+   * - ``sweep_ready``
+     - out
+     - 1
+     - sweep operation taken in this cycle
+   * - ``epoch_start``
+     - in
+     - 1
+     - one-cycle pulse at the start of an epoch
+   * - ``rpt_valid``, ``rpt_data``, ``rpt_last``
+     - out
+     - 1, 64, 1
+     - report beats
+   * - ``rpt_ready``
+     - in
+     - 1
+     - report beat taken
+   * - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
+     - in, in, in, out
+     - 1, 1, 4, 4
+     - test
+
+The ``cfg`` transfer: the top raises ``cfg_valid`` with the address, direction
+and data and holds them until it sees ``cfg_ready``. The front end raises
+``cfg_ready`` for exactly one cycle per transfer, at least one cycle after
+``cfg_valid`` rises, with ``cfg_rdata`` valid in that cycle. The
+``rpt`` and ``sweep`` interfaces transfer in each cycle in which valid and ready
+are both high.
+
+Registers
+---------
+
+Addresses are byte offsets on APB. Every register is 32 bits wide. Reserved
+bits read as zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x0ACA_00A0
+     - block identifier and revision; lives in the APB domain and answers
+       during a core reset
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - 0
+     - bit 0 ``EPOCH_ENABLE``: ``epoch_tick`` ends epochs; bit 1 ``EPOCH_NOW``:
+       write 1 to end the epoch now, reads 0
+   * - 0x008
+     - ``STATUS``
+     - RO
+     - 0
+     - bit 0 ``SWEEP_BUSY``; bits 15:8 ``SWEEP_ADDR``, the next word address
+       to request
+   * - 0x00C
+     - ``EPOCH_COUNT``
+     - RO
+     - 0
+     - epochs ended since the core reset; wraps
+   * - 0x010
+     - ``ECC_CORRECTED``
+     - RW
+     - 0
+     - corrected words, all rows; saturates; any write clears it
+   * - 0x014
+     - ``ECC_UNCORRECTABLE``
+     - RW
+     - 0
+     - uncorrectable words, all rows; saturates; any write clears it
+   * - 0x018
+     - ``TICKS_MISSED``
+     - RW
+     - 0
+     - epoch ends ignored because a sweep was running; wraps; any write
+       clears it
+   * - 0x100 + 4K
+     - ``SEED_ROWK``
+     - RW
+     - 0
+     - bits 10:0, CRC seed of row K, K = 0 to 3
+   * - 0x110 + 4K
+     - ``KEY_ROWK``
+     - RW
+     - 0
+     - random key of row K
+   * - 0x120
+     - ``THRESH_BYTES``
+     - RW
+     - 0x7FFFF
+     - bits 18:0, byte threshold as a normalized estimate
+   * - 0x124
+     - ``THRESH_PACKETS``
+     - RW
+     - 0x7FFFF
+     - bits 18:0, packet threshold as a normalized estimate
+   * - 0x128
+     - ``INJECT``
+     - WO
+     - 0
+     - bits 7:0 word address, bits 14:8 first bit, bits 21:15 second bit; a
+       write queues one error injection in all four rows
+   * - 0x12C
+     - ``RPT_STATUS``
+     - RO
+     - 0
+     - bits 6:0 reports in the queue; bits 31:16 reports refused because the
+       queue was full, saturating
+
+A write that clears a counter wins over the events of the same cycle, which
+are lost.
+
+Seeds, keys and thresholds should be written while no descriptors arrive,
+because an estimate is only meaningful against a fixed index function. A write
+takes effect for descriptors sampled from the cycle after the core side
+performs it.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - Two or more updates of one word, in any slots
+     - as if performed one after the other in slot order, each with its own
+       random bits
+   * - Sweep and update of one word
+     - slot order decides: an update in an earlier slot is exported, one in a
+       later slot counts in the new epoch on a zero word
+   * - Error injection and update of one word within four slots
+     - the update uses the clean word and writes it back with fresh check
+       bits, so the injected error is never seen
+   * - Error injection and sweep of one word within four slots
+     - the sweep exports the clean word and writes the zero word
+   * - Error injection and sweep pending in the same idle slot
+     - the injection goes first; the sweep waits for the next idle slot
+   * - Flag set in flight and lookup of the same flag index
+     - the lookup sees the flag set; the flow is reported once
+   * - Flag set and table clear in the same cycle
+     - the clear wins; the set is discarded and its report stays queued
+   * - Heavy flow and full report queue
+     - no report and no flag; ``RPT_STATUS`` counts the refusal; the flow's
+       next heavy packet asks again
+   * - Report and sweep packet ready together
+     - the sweep packet goes first; packets never interleave
+   * - Epoch tick or ``EPOCH_NOW`` during a sweep
+     - ignored and counted in ``TICKS_MISSED``
+   * - APB access to a core register during a core reset
+     - ends with ``apb_pslverr``; reads return zero; nothing is written
+   * - APB access to ``ID`` during a core reset
+     - ends normally
+   * - Core reset during an APB access
+     - the access ends with ``apb_pslverr``
+   * - APB reset during an access
+     - the access is abandoned; a write may or may not have been performed
+   * - Core reset during a sweep packet
+     - ``m_axis_tvalid`` falls without ``m_axis_tlast``; no epoch is
+       exported again
+   * - Descriptor during the post-reset clear
+     - dropped; no return

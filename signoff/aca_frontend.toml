@@ -1,0 +1,31 @@
+# Sunflower-ACA front end
+include = "signoff/aca_frontend.limits.toml"
+design = "designs/aca_frontend.json"
+patience = 3
+
+[files]
+synth = "build/aca_frontend/1_synth.v"
+odb = "build/aca_frontend/6_final.odb"
+gds = "build/aca_frontend/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func/aca_frontend.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift/aca_frontend.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/mem/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/mem/fakeregfile_64x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched by the physical flow after global placement"
