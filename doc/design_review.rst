@@ -138,7 +138,8 @@ Second review of the plan
        true report later in the new epoch.
      - medium
      - The table is cleared in the cycle in which the last sweep operation
-       (word 255) is issued, and the reporting epoch changes there.
+       (word 255) is issued, and the reporting epoch changes there. The
+       front end no longer takes an ``epoch_start`` input.
      - ``flag_table`` model; ``test=heavy``
    * - S3
      - A heavy flow that met a full report queue had its flag set without a

@@ -322,10 +322,6 @@ Partition ports
      - out
      - 1
      - sweep operation taken in this cycle
-   * - ``epoch_start``
-     - in
-     - 1
-     - one-cycle pulse at the start of an epoch
    * - ``rpt_valid``, ``rpt_data``, ``rpt_last``
      - out
      - 1, 64, 1
@@ -340,9 +336,10 @@ Partition ports
      - test
 
 The ``cfg`` transfer: the top raises ``cfg_valid`` with the address, direction
-and data and holds them until it sees ``cfg_ready``. The front end raises
-``cfg_ready`` for exactly one cycle per transfer, at least one cycle after
-``cfg_valid`` rises, with ``cfg_rdata`` valid in that cycle. The
+and data and holds them until it sees ``cfg_ready``, then drops ``cfg_valid``
+for at least one cycle. The front end raises ``cfg_ready`` for exactly one
+cycle per transfer, two cycles after ``cfg_valid`` rises, with ``cfg_rdata``
+valid in that cycle. The
 ``rpt`` and ``sweep`` interfaces transfer in each cycle in which valid and ready
 are both high.
 
@@ -424,13 +421,14 @@ bits read as zero.
      - WO
      - 0
      - bits 7:0 word address, bits 14:8 first bit, bits 21:15 second bit; a
-       write queues one error injection in all four rows
+       write queues one error injection in all four rows, and replaces one that
+       is still pending
    * - 0x12C
      - ``RPT_STATUS``
      - RO
      - 0
      - bits 6:0 reports in the queue; bits 31:16 reports refused because the
-       queue was full, saturating
+       queue was full, saturating; both are one cycle old when read
 
 A write that clears a counter wins over the events of the same cycle, which
 are lost.

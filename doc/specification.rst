@@ -130,7 +130,8 @@ the compare values and the rounding bits of both banks from it:
    * - packet rounding bits qp[k]
      - w[k] XOR w[23 - k], k = 0 to 7
 
-Sweep and error injection use no random bits.
+Sweep and error injection use no random bits, and in their slots the front
+end's ``upd_random`` and ``upd_class`` carry no meaning.
 
 Estimates
 ~~~~~~~~~
@@ -209,7 +210,7 @@ sweep, error injection) therefore takes the newest copy:
 * otherwise the SRAM word is used, after correction.
 
 The SRAM model returns the old word when one address is read and written on
-the same edge. The design never uses that word, because the write belongs to
+the same edge, and holds its read data while the read enable is low. The design never uses that word, because the write belongs to
 the operation four slots ahead and is forwarded.
 
 The result of any mix of operations is exactly the result of performing them
@@ -389,15 +390,22 @@ reads as all zero. A set to such a word writes the whole word with only the new
 flag and marks it valid. Clearing the table is therefore a single-cycle clear
 of the 128 valid bits.
 
-The table is cleared by a core reset and at the end of each sweep, in the cycle
-in which the front end issues the sweep operation for word 255. That cycle
-starts a new reporting epoch. Descriptors that reach the flag lookup after it
-belong to the new reporting epoch. A set from an older descriptor that is still
-in flight at that cycle is discarded, although its report stays in the queue.
+A descriptor's flag word is read on its edge 9, the report is decided beside
+the heavy test and written into the queue on edge 10, and the flag is written
+on edge 11.
+
+The table is cleared by a core reset and at the end of each sweep, on the edge
+that ends the slot in which the sweep operation for word 255 is on the tile
+bus (that operation's edge 2). That edge starts a new reporting epoch. A
+descriptor whose flag word is read on that edge or later belongs to the new
+reporting epoch, which includes descriptors up to six slots ahead of the sweep
+operation. The descriptor whose decision ends on that edge has its set
+discarded, and its report stays in the queue with the old epoch.
 
 The report queue holds 64 reports of 128 bits in two fakeregfile_64x64, one for
-each half. A report leaves on ``rpt_data`` as two beats, ``rpt_last`` on the
-second.
+each half. A report leaves on ``rpt_data`` as two consecutive beats,
+``rpt_last`` on the second, at up to two beats in three cycles. An entry counts
+as taken when its last beat is taken.
 
 .. list-table:: Report
    :header-rows: 1
@@ -443,9 +451,10 @@ Epoch and sweep
 
 An epoch ends on an ``epoch_tick`` pulse while ``CTRL.EPOCH_ENABLE`` is set,
 or on a write of 1 to ``CTRL.EPOCH_NOW``. The top then increments
-``EPOCH_COUNT``, pulses ``epoch_start`` for one cycle, and sweeps words 0 to
-255 in order. ``epoch_start`` rises in the cycle after the tick or the request
-is seen, and the first sweep request follows one cycle later. A tick and a
+``EPOCH_COUNT`` and sweeps words 0 to 255 in order. The epoch starts in the
+cycle after the tick or the request is seen, and the first sweep request
+follows one cycle later. The front end needs no epoch signal, because its flag
+table is cleared by the last sweep operation. A tick and a
 request in the same cycle end one epoch. A tick or request while a sweep is
 running is ignored and counted in ``TICKS_MISSED``. The sweep runs, and
 ``STATUS.SWEEP_BUSY`` is set, from the epoch start until all 256 operations have

@@ -8,7 +8,6 @@ module aca_epoch_control
   input  logic        epoch_tick,
   input  logic        epoch_enable,
   input  logic        epoch_now,
-  output logic        epoch_start,
   output logic        sweep_valid,
   output logic [7:0]  sweep_addr,
   input  logic        sweep_ready,
@@ -80,14 +79,12 @@ module aca_epoch_control
   // Sequence the sweep
   always_ff @(posedge core_clk) begin
     if (!top_rst_n) begin
-      epoch_start  <= 1'b0;
       tick_missed  <= 1'b0;
       sweep_busy   <= 1'b0;
       word_address <= '0;
       epoch_count  <= '0;
       export_epoch <= '0;
     end else begin
-      epoch_start <= start;
       tick_missed <= end_request && sweep_busy;
       if (start) begin
         sweep_busy   <= 1'b1;

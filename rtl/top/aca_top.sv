@@ -89,7 +89,6 @@ module aca_top
   logic        sweep_valid;
   logic [7:0]  sweep_addr;
   logic        sweep_ready;
-  logic        epoch_start;
   logic        rpt_valid;
   logic [63:0] rpt_data;
   logic        rpt_last;
@@ -175,7 +174,6 @@ module aca_top
     .epoch_tick        (epoch_tick),
     .epoch_enable      (epoch_enable),
     .epoch_now         (epoch_now),
-    .epoch_start       (epoch_start),
     .sweep_valid       (sweep_valid),
     .sweep_addr        (sweep_addr),
     .sweep_ready       (sweep_ready),
@@ -266,7 +264,6 @@ module aca_top
     .sweep_valid       (sweep_valid),
     .sweep_addr        (sweep_addr),
     .sweep_ready       (sweep_ready),
-    .epoch_start       (epoch_start),
     .rpt_valid         (rpt_valid),
     .rpt_data          (rpt_data),
     .rpt_last          (rpt_last),
