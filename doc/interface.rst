@@ -321,7 +321,8 @@ Partition ports
    * - ``sweep_ready``
      - out
      - 1
-     - sweep operation taken in this cycle
+     - the front end can hold a sweep operation; it takes one when
+       ``sweep_valid`` is high in the same cycle
    * - ``rpt_valid``, ``rpt_data``, ``rpt_last``
      - out
      - 1, 64, 1

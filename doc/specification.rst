@@ -440,8 +440,11 @@ Slot use
 
 An accepted descriptor is sent as an update in the next slot. In a slot with
 no descriptor the front end sends, in this order of priority, a pending error
-injection, the sweep operation offered on ``sweep_valid``, or idle. It accepts
-the sweep operation with ``sweep_ready`` in the cycle in which it takes it.
+injection, a held sweep operation, or idle. The front end holds one sweep
+operation. It takes the one offered on ``sweep_valid`` and ``sweep_addr`` in a
+cycle in which ``sweep_ready`` is high, and ``sweep_ready`` is high while the
+holding register is empty. Because the request is registered before any use,
+a sweep operation is sent two cycles after it is taken at the earliest.
 
 Top
 ---

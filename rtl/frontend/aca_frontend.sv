@@ -163,7 +163,22 @@ module aca_frontend
     .random_word     (hash_random)
   );
 
-  // Give a free slot to a pending injection, else to the sweep
+  // Hold one sweep request
+  // The request is registered straight from the ports before any use, because
+  // the top's logic gives these inputs little of the cycle.
+  logic       sweep_held;
+  logic [7:0] sweep_word;
+  logic       sweep_take;
+
+  assign sweep_take = sweep_valid & sweep_ready;
+
+  always_ff @(posedge core_clk) begin
+    if (sweep_take) begin
+      sweep_word <= sweep_addr;
+    end
+  end
+
+  // Give a free slot to a pending injection, else to the held sweep
   logic slot_free;
   logic inject_pending;
   logic inject_next;
@@ -172,20 +187,22 @@ module aca_frontend
   logic last_sweep;
 
   assign issue_inject = slot_free & inject_pending;
-  assign issue_sweep  = sweep_ready & sweep_valid;
+  assign issue_sweep  = slot_free & ~inject_pending & sweep_held;
   assign inject_next  = inject_write | (inject_pending & ~issue_inject);
 
   always_ff @(posedge core_clk) begin
     if (!reset_n) begin
       slot_free      <= 1'b0;
       inject_pending <= 1'b0;
+      sweep_held     <= 1'b0;
       sweep_ready    <= 1'b0;
       last_sweep     <= 1'b0;
     end else begin
       slot_free      <= running & ~desc_valid;
       inject_pending <= inject_next;
-      sweep_ready    <= running & ~desc_valid & ~inject_next;
-      last_sweep     <= issue_sweep & (&sweep_addr);
+      sweep_held     <= sweep_take | (sweep_held & ~issue_sweep);
+      sweep_ready    <= running & ~(sweep_take | (sweep_held & ~issue_sweep));
+      last_sweep     <= issue_sweep & (&sweep_word);
     end
   end
 
@@ -194,7 +211,7 @@ module aca_frontend
   logic [ROWS-1:0][RANDOM_BITS-1:0] upd_random;
   logic [7:0]                       slot_word;
 
-  assign slot_word = issue_inject ? inject_word : sweep_addr;
+  assign slot_word = issue_inject ? inject_word : sweep_word;
 
   always_ff @(posedge core_clk) begin
     if (!reset_n) begin

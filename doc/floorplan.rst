@@ -1,0 +1,490 @@
+Floorplan, clocking and budgets
+===============================
+
+Sunflower-ACA is built as three levels. The row tile (``aca_tile``) and the
+front end (``aca_frontend``) are hardened partitions, and the top level
+(``aca_top``) places them as macros from their LEF abstracts and Liberty timing
+models, next to its own logic. The die is an L, a rectangle without its
+north-east quarter, with two rows of partitions of equal height and a routing
+channel between them across the full width.
+
+This guide gives the sizes and margins of the floorplan, the clocks and port
+budgets of every level, and how you run the flow. Figures marked *estimate*
+rest on an abstract or on the typical-only SRAM views.
+
+Partition outlines
+------------------
+
+Each partition outline is sized after the first synthesis, so that its
+synthesized cells and its SRAMs fill 51% of the core. The core is the outline
+less 0.54 um on each side. Both partitions are 96.12 um tall (356 rows), so that
+the two rows of the die have equal height, and the width follows from the area.
+
+.. list-table:: First synthesis and outlines
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - Flip-flops
+     - Cell area (um2)
+     - SRAMs
+     - SRAM area (um2)
+     - Core (um2)
+     - Outline (um)
+   * - ``aca_tile``
+     - 14,251
+     - 2,294
+     - 1,851.6
+     - 8 fakeregfile_128x64
+     - 2,247.0
+     - 8,036.5
+     - 85.644 x 96.12
+   * - ``aca_frontend``
+     - 9,773
+     - 2,104
+     - 1,444.4
+     - 1 fakeregfile_128x64, 2 fakeregfile_64x64
+     - 749.1
+     - 4,301.0
+     - 46.332 x 96.12
+   * - ``aca_top`` (own logic)
+     - 12,262
+     - 3,728
+     - 1,850.1
+     - none
+     -
+     -
+     -
+
+The SRAM area is that of the LEF (8.36 x 33.6 um and 8.36 x 28.0 um). The core
+of the tile is (1,851.6 + 2,247.0) / 0.51 = 8,036.5 um2, which at a core height
+of 95.04 um gives a width of 84.56 um and an outline of 85.644 um on the site
+grid. The front end follows in the same way. Scan replacement adds 0.073 um2 a
+flop (SDFHx1 against DFFHQNx1), which is 167 um2 in the tile and 154 um2 in the
+front end, and placement repair adds a few percent more. The outlines are held
+in ``flow/settings/`` and the check script fails a placed partition above 62%.
+
+Row tile
+--------
+
+The tile holds two banks of four fakeregfile_128x64 each, two deep halves of
+two 64-bit slices. The SRAMs stand in four columns on the south edge, one
+column for each slice of a bank, with both deep halves of the slice stacked, so
+that the half select of each bit stays within its column.
+
+The fakeregfile pins are all on the west edge of the macro, on M4. Each bank's
+two columns therefore face each other across the bank logic: the outer columns
+stand against the side edges (the byte bank's mirrored MY, the packet bank's in
+R0) and the inner columns stand back to back in the middle of the tile, 1.08 um
+apart. No SRAM is turned by 90 degrees, because its M4 pins and supply rails
+would then run across their layer and the M5 straps could not reach the rails.
+The columns are 67.7 um tall, and the 28 um strip above them holds the logic
+shared by both banks, next to the pins.
+
+.. list-table:: Tile SRAM columns (R0, from the west)
+   :header-rows: 1
+
+   * - Column
+     - SRAMs
+     - Orientation
+     - Pins face
+   * - byte, bits 63:0
+     - ``u_byte_bank.u_sram_half{0,1}_low``
+     - MY
+     - east
+   * - byte, bits 127:64
+     - ``u_byte_bank.u_sram_half{0,1}_high``
+     - R0
+     - west
+   * - packet, bits 127:64
+     - ``u_packet_bank.u_sram_half{0,1}_high``
+     - MY
+     - east
+   * - packet, bits 63:0
+     - ``u_packet_bank.u_sram_half{0,1}_low``
+     - R0
+     - west
+
+Every signal pin of the tile (134 with the clock) sits in the north 24 um of
+its west edge, on M4 and M6, grouped as update bus, return, sweep data and
+test. The rows are cut 2 um around each SRAM, so no cell is placed in its halo.
+
+Front end
+---------
+
+The report queue (two fakeregfile_64x64) is stacked against the west edge at
+the north end, mirrored so that its pins face east into the report logic. The
+flag table (fakeregfile_128x64) stands against the east edge at the north end
+in R0, with its pins facing the lookup logic. The pins are placed by interface.
+
+.. list-table:: Front end pins
+   :header-rows: 1
+
+   * - Edge
+     - Span (um)
+     - Ports
+   * - west
+     - 1 to 36
+     - ``desc_*``
+   * - east
+     - 1 to 30
+     - ``row0_*``, facing ``u_tile0`` across the seam
+   * - south
+     - 1 to 20
+     - ``est_*``, ``cfg_*``, ``sweep_*``, ``epoch_start``, ``rpt_*``,
+       ``core_clk``, ``core_rst_n``, ``scan_*``, above the top logic
+   * - south
+     - 21 to 45
+     - ``upd_op``, ``upd_length``, ``upd_class``, ``row1_*`` to ``row3_*``
+
+Die and rows
+------------
+
+The north row holds ``u_frontend`` behind a 3.24 um strip for the port buffers
+on the west edge, an 8.1 um seam, and ``u_tile0``, mirrored about the x axis
+(MX). The south row holds the top logic at the west end, 40.5 um wide, and
+``u_tile1`` to ``u_tile3`` with 8.1 um channels between them, ``u_tile3`` at
+the east end below the notch. The rows are 96.12 um tall and the central
+channel is 9.72 um, so the die follows from the rows.
+
+.. list-table:: Die
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Derivation
+   * - die width
+     - 313.632 um
+     - 40.5 + 3 x 85.644 + 2 x 8.1
+   * - die height
+     - 201.96 um
+     - 2 x 96.12 + 9.72
+   * - north row
+     - from y = 105.84 um
+     - 96.12 + 9.72
+   * - notch
+     - 169.236 x 96.12 um
+     - from x = 144.396 um, 1.08 um east of ``u_tile0``
+
+OpenROAD here takes a polygon die (``initialize_floorplan -die_area`` with six
+vertices), so the die is the true L: the rows, the pin placer and the power grid
+follow the outline, and no blockage over the notch is needed. The top logic
+has 1,850 um2 of cells on about 3,900 um2 of its own rows at the west end, with
+the channels for repeaters.
+
+Pins and channels
+-----------------
+
+The tile has its pins at the north end of its west edge. In the south row they
+lie at the north-west corner of each tile, just below the central channel, and
+each tile's bus turns down from the channel into the channel west of it for
+less than 24 um. ``u_tile0`` is mirrored, so its pins lie at the south end of its
+west edge, inside the seam, and its bus crosses the 8.1 um seam from the front
+end's east edge without entering the central channel.
+
+The fullest cut of the central channel lies just east of the seam. It carries
+the buses of rows 2 and 3 (82 nets each), the fields common to all rows (21),
+the sweep data and ECC events of ``u_tile2`` and ``u_tile3`` (19 each), and 12
+test and reset nets (two registered resets, ``scan_en``, ``scan_mode``, and the
+chain links from ``u_tile1`` to ``u_tile2`` and from ``u_tile3`` to the top
+logic, 4 each).
+
+.. list-table:: Fullest cut of the central channel
+   :header-rows: 1
+
+   * - Tile pins
+     - Nets
+     - Usable tracks (9.72 um of M4 and M6, 0.75)
+   * - north end of the west edge
+     - 82 + 82 + 21 + 38 + 12 = 235
+     - (202 + 151) x 0.75 = 265
+   * - west end of the north edge
+     - 235 + 82 + 19 = 336
+     - 265
+
+With the pins on the north edge, ``u_tile0`` would face the central channel, and
+its row bus and sweep data (82 + 19) would run in the same cut, which would
+then carry 324 nets of buses and sweep data alone, over the 265 usable tracks
+(273 for a 10 um channel). M2 is left to the channel's own cells. The check
+script holds every channel between partitions to 10 um.
+
+Power grid
+----------
+
+The partitions route up to M6 and bring their supply out on M6 straps, which
+are their supply pins. Their grid has M1 and M2 rails on every row, M5 straps
+(0.12 um on a 5.4 um pitch) and M6 straps (0.288 um on a 5.4 um pitch). Each
+SRAM gets its own M5 straps at a 2.16 um pitch over the macro, which reach its
+M4 rails and join the M6 straps.
+
+The top routes signals up to M7 and carries power on M7, M8 and M9, with its
+supply pins on M9. M7 straps (0.544 um on 10.8 um) join the partitions' M6
+straps and, through stacked vias, the M2 rails of the top's own rows. M8 and M9
+straps are 1.6 um on 21.6 um. The M6 to M7 and M8 to M9 cuts are spaced (0.078
+and 0.114 um) because the default via arrays break the via spacing rules. The
+static drop of 3% per rail is split as 2% for the top and 1% for each partition,
+because the two drops add.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mode
+     - Period (ps)
+     - Setup uncertainty (ps)
+     - Hold uncertainty (ps)
+   * - ``core_clk``
+     - func
+     - 800
+     - 24
+     - 8
+   * - ``apb_pclk``
+     - func
+     - 10,000
+     - 300
+     - 8
+   * - both
+     - shift
+     - 10,000
+     - 300
+     - 8
+
+Every SDC is in ps and fF. Cells and nets are derated by 5% early and late, and
+the SRAM instances by 10%, because their views are typical only. At the top the
+SRAMs are inside the partitions' timing models, so only the partition SDCs name
+them. Every input is driven by a BUFx4_ASAP7_75t_L and every output carries
+10 fF, in every mode. The partitions' timing views are written without the
+driver, because ``write_timing_model`` would add its delay to every arc.
+
+Port budgets count from the mean clock arrival at the port registers
+(``at_mean_arrival`` of the sign-off library), so they follow the clock tree
+once it is built.
+
+Partition budgets
+-----------------
+
+A path between partitions leaves a register in one, crosses the top and ends at
+a register in the other. Of the 800 ps, 24 ps go to uncertainty, up to 30 ps to
+the skew between the registers on both sides of a boundary (see the
+specification, section Clocking), and about 30 ps to the 5% derate of the
+path, which leaves about 716 ps. Each partition spends at most 150 ps between
+its register and its pin, so the top's route gets about 400 ps. ``u_tile3`` is
+about 230 um of route from the front end, which at about 100 ps for each 100 um
+of buffered M4 or M6 fits in one cycle without a register on the run.
+
+Each partition SDC therefore gives a port 800 - 150 = 650 ps outside the
+partition, in both directions, which leaves the partition 126 ps between pin
+and register after its own uncertainty.
+
+.. list-table:: Partition port budgets (func)
+   :header-rows: 1
+
+   * - Level
+     - Ports
+     - Budget outside (ps)
+     - Reason
+   * - ``aca_tile``
+     - ``upd_*``, ``ret_*``, ``core_rst_n``
+     - 650
+     - row bus to and from the front end
+   * - ``aca_tile``
+     - ``swp_*``, ``ecc_*``
+     - 650
+     - to the top logic, as far as the row bus
+   * - ``aca_frontend``
+     - ``upd_*``, ``row*_upd_*``, ``row*_ret_*``
+     - 650
+     - row bus
+   * - ``aca_frontend``
+     - ``cfg_*``, ``sweep_ready``, ``epoch_start``, ``rpt_*``, ``est_*``,
+       ``core_rst_n``
+     - 650
+     - to and from the top logic below the front end, whose registers sit
+       within 100 um of these pins
+   * - ``aca_frontend``
+     - ``sweep_valid``, ``sweep_addr`` in
+     - 500
+     - the sweep address selects the row index ahead of the front end's
+       edge-2 register, so the front end needs 276 ps inside. The epoch
+       control's registers sit within 60 um of these pins, and the top's side
+       of the path (clock to output, 60 um of route and buffer) takes about
+       150 ps of its 416 ps
+   * - ``aca_frontend``
+     - ``desc_*`` in
+     - 400
+     - the top's 320 ps, plus up to 80 ps for the port buffer in the west strip
+       and its 3 um of route
+   * - both
+     - ``scan_in``, ``scan_out``
+     - 650
+     - chain links between partitions, timed like the row bus
+
+``core_rst_n`` is a registered synchronous input at the partitions and gets the
+normal budget. In shift every port of a partition gets 5,000 ps in and out.
+
+Top budgets
+-----------
+
+.. list-table:: Top port budgets
+   :header-rows: 1
+
+   * - Ports
+     - Mode
+     - Budget outside (ps)
+     - Clock
+   * - ``desc_*`` in
+     - func
+     - 320 (minimum 0)
+     - ``core_clk``
+   * - ``epoch_tick`` in
+     - func
+     - 280
+     - ``core_clk``
+   * - ``est_*`` out
+     - func
+     - 360
+     - ``core_clk``
+   * - ``m_axis_*`` in and out
+     - func
+     - 440
+     - ``core_clk``
+   * - ``apb_*`` in and out
+     - func
+     - 4,500
+     - ``apb_pclk``
+   * - ``scan_in[3:0]``, ``scan_out[3:0]``
+     - func
+     - 400
+     - ``core_clk``
+   * - ``scan_in[4]``, ``scan_out[4]``
+     - func
+     - 5,000
+     - ``apb_pclk``
+   * - every port
+     - shift
+     - 5,000
+     - its domain's clock
+
+The estimate return leaves from the register at edge 11, which is placed next to
+the west-edge pins: it has 800 - 360 - 24 = 416 ps to reach them. The epoch tick
+is registered next to its pin on the notch edge and has 496 ps.
+
+In func, ``scan_en`` and ``scan_mode`` are held at 0 by case analysis, and in
+shift at 1. The scan ports keep a delay in func, because the scan flops' SI
+arcs are timed in every mode and an unconstrained endpoint would fail. At the
+partitions they carry the row budget, and at the top half a cycle of their
+chain's clock. Every chain starts and ends on a flop next to its scan pins, so
+that these links stay short.
+
+Timing exceptions
+-----------------
+
+Every exception is at the top, and each has its reason above it in the SDC.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths
+     - Mode
+     - Exception
+     - Reason
+   * - from ``core_rst_n`` and ``apb_presetn``
+     - func
+     - ``set_max_delay -ignore_clock_latency 800``, no hold
+     - asynchronous assertion, release through the reset synchronizers
+   * - between ``apb_pclk`` and ``core_clk``, both ways
+     - func
+     - ``set_max_delay -ignore_clock_latency 800``, no hold
+     - request and acknowledge through two-flop synchronizers, address and
+       data held while they cross
+   * - between ``apb_pclk`` and ``core_clk``, both ways
+     - shift
+     - ``set_max_delay -ignore_clock_latency 10000``, no hold
+     - the chains stay in one domain
+
+No clock groups and no full false paths are used, so every crossing keeps a
+bound.
+
+Flow stages
+-----------
+
+Synthesis runs in ORFS at the slow corner (``CORNER = WC``) with LVT cells, an
+empty adder map and ``SYNTH_ARGS = -noabc``, flat for each partition. The top is
+synthesized with ``aca_frontend`` and ``aca_tile`` as black boxes, so their RTL
+stays out of its netlist. DFFHQx4 is passed in ``DONT_USE_CELLS`` on make's
+command line, because the platform sets that variable itself and has no scan
+twin for it.
+
+The own stages then run in OpenROAD from ``flow/``, each saving a database in
+``build/LEVEL/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Script
+     - Database
+   * - floorplan: outline, tracks, SRAMs or partitions, pins, row halos, taps
+     - ``flow/floorplan/LEVEL.tcl``
+     - ``2_1_floorplan.odb``
+   * - power grid
+     - ``flow/pdn/partition.tcl``, ``flow/pdn/top.tcl``
+     - ``2_2_pdn.odb``
+   * - scan flop replacement
+     - ``flow/scan.tcl``
+     - ``3_1_scan.odb``
+   * - timing-driven global placement, chain stitching, port buffers,
+       repair, detailed placement
+     - ``flow/place.tcl``, ``flow/stitch.tcl``
+     - ``3_2_place.odb``
+   * - partition abstracts: LEF, and Liberty at SS, TT and FF, one corner a
+       session
+     - ``flow/abstract.tcl``
+     - ``LEVEL.lef``, ``LEVEL_slow.lib`` and so on
+
+Scan replacement swaps each DFFHQN for the SDFH of the same drive. Both hold the
+state inverted on QN, so the swap needs no inverter, but every stage of a chain
+inverts the shifted data, and a shift test must expect that. The reset
+synchronizers' flops have an asynchronous reset and stay off the chains.
+Chains are stitched after global placement: each chain gets a head and a tail
+next to its scan pins and takes its share of a snake through 10 um bands of the
+placed flops. A synchronizer's first stage is always followed by its second
+stage, so that no chain leaves or ends on a first stage. At the top, chains 0
+to 3 continue from ``u_tile3`` through the top's core-domain flops, and chain 4
+holds the APB-domain flops.
+
+In the flow's own sessions the case analysis on ``scan_en`` and ``scan_mode``
+is lifted and both get an input delay of 0, so that repair buffers the scan
+enable tree and times the shift paths. Sign-off reads the SDC as committed.
+
+Repair first uses LVT cells only. Where setup still fails, the resizer may
+swap cells to SLVT. Flip-flops and clock gates stay LVT in every pass, and
+``scripts/vt_share.tcl`` fails a level whose SLVT share is above 25% of its
+cells.
+
+Running the flow
+----------------
+
+You run a stage of one level with ``make STAGE-LEVEL``, for example
+``make synth-aca_frontend``, ``make place-aca_tile`` or ``make place-aca_top``.
+The top needs the partitions' abstracts, which ``make abstract-aca_tile`` and
+``make abstract-aca_frontend`` write from the placed partitions, and make builds
+them when they are missing. ``THREADS`` sets the thread count (8 by default).
+
+A stage reruns when the content of its inputs changes, not their dates. Each
+stage writes a digest of its input files and settings (``*.digest`` next to
+its database), and the digest file is touched only when the digest changes.
+Editing a comment in a script reruns that stage, and a stage whose database
+comes out the same stops the cascade.
+
+``make check-LEVEL`` runs ``scripts/check_floorplan.tcl`` and
+``scripts/vt_share.tcl`` on the placed database. The check holds the placed
+design and the settings to the floorplan: routing and supply layers against
+the specification's limits, pin layers and sides, utilization, rows out of the
+macro halos, macro orientations and the SRAMs' pin edges, channel widths at the
+top, and the scan chains from every ``scan_in`` to its ``scan_out``.
+``make early-LEVEL`` runs ``signoff run signoff/LEVEL.toml --early`` on the
+placed database, which judges the constraints, the exceptions and the taps.
