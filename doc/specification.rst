@@ -405,7 +405,9 @@ discarded, and its report stays in the queue with the old epoch.
 The report queue holds 64 reports of 128 bits in two fakeregfile_64x64, one for
 each half. A report leaves on ``rpt_data`` as two consecutive beats,
 ``rpt_last`` on the second, at up to two beats in three cycles. An entry counts
-as taken when its last beat is taken.
+as taken when its last beat is taken. One report can wait in the export path
+beyond the queue, so with ``m_axis_tready`` held low the block holds 65
+reports before it refuses one.
 
 .. list-table:: Report
    :header-rows: 1
