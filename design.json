@@ -39,6 +39,7 @@
   "bench": {
     "top": "aca_tb",
     "files": [
+      "tb/aca_tb_pkg.sv",
       "tb/aca_tb.sv"
     ],
     "inc": [],

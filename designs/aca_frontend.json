@@ -27,6 +27,7 @@
     "files": [
       "rtl/tile/*.sv",
       "rtl/top/*.sv",
+      "tb/aca_tb_pkg.sv",
       "tb/aca_tb.sv"
     ],
     "inc": [],

@@ -27,6 +27,7 @@
       "rtl/mem/fakeregfile_64x64.sv",
       "rtl/frontend/*.sv",
       "rtl/top/*.sv",
+      "tb/aca_tb_pkg.sv",
       "tb/aca_tb.sv"
     ],
     "inc": [],
