@@ -476,7 +476,8 @@ Requests that meet
    * - APB access to ``ID`` during a core reset
      - ends normally
    * - Core reset during an APB access
-     - the access ends with ``apb_pslverr``
+     - the access ends with ``apb_pslverr``, unless the reset comes in its last
+       ``apb_pclk`` cycle
    * - APB reset during an access
      - the access is abandoned; a write may or may not have been performed
    * - Core reset during a sweep packet

@@ -517,9 +517,11 @@ Writes with ``apb_pstrb`` other than 4'b1111 end with ``apb_pslverr`` and change
 nothing. Unmapped addresses read as zero and ignore writes, and so does a
 write to ``ID``. Every address but ``ID`` crosses to the core, so an unmapped
 address also ends with ``apb_pslverr`` during a core reset. A write returns
-``apb_prdata`` of zero. An access whose acknowledge and the news of a core
-reset reach the APB side in the same cycle ends with ``apb_pslverr``, although
-a write may already have been performed.
+``apb_prdata`` of zero. A core reset asserted at least one ``apb_pclk`` cycle
+and 1 ns before an access would end makes it end with ``apb_pslverr``, although
+a write may already have been performed and then cleared by the reset. A core
+reset asserted later, while ``apb_pready`` is already high, can let the access
+end normally.
 
 Clocks and resets
 -----------------

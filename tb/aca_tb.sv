@@ -1822,7 +1822,7 @@ module aca_tb;
         end
 
         // A core reset well ahead of the acknowledge ends the access with an error
-        if (!apb_hit && fork_done && !fork_err && phase + 4 <= length)
+        if (!apb_hit && fork_done && !fork_err && phase + 3 <= length)
           fail($sformatf("write ended without pslverr with the core reset in APB cycle %0d", phase));
         if (!apb_hit && !core_hit && !(fork_done && !fork_err)) fail("write without a reset failed");
 

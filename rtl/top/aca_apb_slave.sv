@@ -14,6 +14,7 @@ module aca_apb_slave
   output logic        apb_pready,
   output logic        apb_pslverr,
   input  logic        core_busy,
+  input  logic        core_reset_n,
   output logic        request,
   output logic        request_write,
   output logic [9:0]  request_address,
@@ -29,6 +30,7 @@ module aca_apb_slave
   logic strobe_error;
   logic local_end;
   logic core_end;
+  logic core_error;
 
   aca_sync u_acknowledge_sync (
     .clk      (apb_pclk),
@@ -42,10 +44,14 @@ module aca_apb_slave
   assign strobe_error = apb_pwrite && (apb_pstrb != 4'b1111);
   assign local_end    = access && (id_access || strobe_error || core_busy);
   assign core_end     = waiting && (core_busy || acknowledge_sync);
+  assign core_error   = core_busy || !core_reset_n;
 
   // Run the handshake
   // A new request waits for the acknowledge of the previous one to fall, so
   // an acknowledge left over from an abandoned access is never taken.
+  // Only apb_pslverr samples core_reset_n, which asserts without a clock. It
+  // has a whole cycle to settle before the master samples it, and either value
+  // is a valid answer for a reset that arrives at the sampling edge.
   always_ff @(posedge apb_pclk) begin
     if (!apb_rst_n) begin
       request     <= 1'b0;
@@ -54,7 +60,7 @@ module aca_apb_slave
       apb_pslverr <= 1'b0;
     end else begin
       apb_pready  <= local_end || core_end;
-      apb_pslverr <= (local_end && (strobe_error || (!id_access && core_busy))) || (core_end && core_busy);
+      apb_pslverr <= (local_end && (strobe_error || (!id_access && core_busy))) || (core_end && core_error);
       if (core_end) begin
         request <= 1'b0;
         waiting <= 1'b0;

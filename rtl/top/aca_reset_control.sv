@@ -13,6 +13,7 @@ module aca_reset_control
   output logic       core_ready,
   output logic       apb_rst_n,
   output logic       apb_core_busy,
+  output logic       apb_core_rst_n,
   output logic       core_apb_rst_n
 );
 
@@ -38,6 +39,18 @@ module aca_reset_control
     .async_rst_n (apb_presetn),
     .scan_mode   (scan_mode),
     .sync_rst_n  (apb_rst_n)
+  );
+
+  // Report the core reset to the APB side at once
+  // The core state below reaches the APB side two edges after the core has
+  // seen the reset, which can be an edge later than an acknowledge raised just
+  // before it. This copy asserts without a clock so that the slave can still
+  // turn such an acknowledge into an error.
+  aca_reset_sync u_core_reset_apb_sync (
+    .clk         (apb_pclk),
+    .async_rst_n (core_rst_n),
+    .scan_mode   (scan_mode),
+    .sync_rst_n  (apb_core_rst_n)
   );
 
   // Distribute the core reset

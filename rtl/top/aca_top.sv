@@ -47,6 +47,7 @@ module aca_top
   logic       core_ready;
   logic       apb_rst_n;
   logic       apb_core_busy;
+  logic       apb_core_rst_n;
   logic       core_apb_rst_n;
 
   // Register crossing
@@ -116,6 +117,7 @@ module aca_top
     .core_ready     (core_ready),
     .apb_rst_n      (apb_rst_n),
     .apb_core_busy  (apb_core_busy),
+    .apb_core_rst_n (apb_core_rst_n),
     .core_apb_rst_n (core_apb_rst_n)
   );
 
@@ -132,6 +134,7 @@ module aca_top
     .apb_pready        (apb_pready),
     .apb_pslverr       (apb_pslverr),
     .core_busy         (apb_core_busy),
+    .core_reset_n      (apb_core_rst_n),
     .request           (request),
     .request_write     (request_write),
     .request_address   (request_address),
