@@ -56,6 +56,10 @@ the two rows of the die have equal height, and the width follows from the area.
      -
      -
 
+The outlines stay as set from these counts. The front end's later RTL gave
+9,749 cells (2,113 flip-flops, 1,437.3 um2), and the top's 12,455 cells (3,730
+flip-flops, 1,856.9 um2).
+
 The SRAM area is that of the LEF (8.36 x 33.6 um and 8.36 x 28.0 um). The core
 of the tile is (1,851.6 + 2,247.0) / 0.51 = 8,036.5 um2, which at a core height
 of 95.04 um gives a width of 84.56 um and an outline of 85.644 um on the site
@@ -106,8 +110,7 @@ shared by both banks, next to the pins.
      - west
 
 Every signal pin of the tile (134 with the clock) sits in the north 24 um of
-its west edge, on M4 and M6, grouped as update bus, return, sweep data and
-test. The rows are cut 2 um around each SRAM, so no cell is placed in its halo.
+its west edge, on M4, grouped as update bus, return, sweep data and test. The rows are cut 2 um around each SRAM, so no cell is placed in its halo.
 
 Front end
 ---------
@@ -131,7 +134,7 @@ in R0, with its pins facing the lookup logic. The pins are placed by interface.
      - ``row0_*``, facing ``u_tile0`` across the seam
    * - south
      - 1 to 20
-     - ``est_*``, ``cfg_*``, ``sweep_*``, ``epoch_start``, ``rpt_*``,
+     - ``est_*``, ``cfg_*``, ``sweep_*``, ``rpt_*``,
        ``core_clk``, ``core_rst_n``, ``scan_*``, above the top logic
    * - south
      - 21 to 45
@@ -154,21 +157,35 @@ channel is 9.72 um, so the die follows from the rows.
      - Value
      - Derivation
    * - die width
-     - 313.632 um
-     - 40.5 + 3 x 85.644 + 2 x 8.1
+     - 314.496 um
+     - 2 x 0.432 + 40.5 + 3 x 85.644 + 2 x 8.1
    * - die height
-     - 201.96 um
-     - 2 x 96.12 + 9.72
+     - 206.28 um
+     - 2 x 2.16 + 2 x 96.12 + 9.72
+   * - south row
+     - from y = 2.16 um
+     - margin
    * - north row
-     - from y = 105.84 um
-     - 96.12 + 9.72
+     - from y = 108.0 um
+     - 2.16 + 96.12 + 9.72
    * - notch
-     - 169.236 x 96.12 um
-     - from x = 144.396 um, 1.08 um east of ``u_tile0``
+     - 169.668 x 98.28 um
+     - from x = 144.828 um, 1.08 um east of ``u_tile0``
+
+The margin keeps every row rail inside the die, so that the grid reaches the
+taps and end caps of the outer rows. It lies on the site grid, and in y also on
+the M4 track grid: 2.16 um is 8 rows and 45 tracks. Both the R0 tiles and the
+mirrored ``u_tile0`` then have their M4 pins on the top's tracks. M6 pins would
+not be: a tile is 96.12 um tall, and no row height keeps the M6 track offset
+through the mirror, so the partitions' pins are on M4 (and on M3 and M5 on the
+front end's south edge).
 
 OpenROAD here takes a polygon die (``initialize_floorplan -die_area`` with six
 vertices), so the die is the true L: the rows, the pin placer and the power grid
-follow the outline, and no blockage over the notch is needed. The top logic
+follow the outline, and no blockage over the notch is needed. The top's pins
+are placed one by one on whole M4 (west edge) and M5 (south edge) tracks,
+because ``place_pins`` stops with a range error when region constraints meet a
+polygon die. The top logic
 has 1,850 um2 of cells on about 3,900 um2 of its own rows at the west end, with
 the channels for repeaters.
 
@@ -299,19 +316,10 @@ and register after its own uncertainty.
      - 650
      - row bus
    * - ``aca_frontend``
-     - ``cfg_*``, ``sweep_ready``, ``epoch_start``, ``rpt_*``, ``est_*``,
-       ``core_rst_n``
+     - ``cfg_*``, ``sweep_*``, ``rpt_*``, ``est_*``, ``core_rst_n``
      - 650
      - to and from the top logic below the front end, whose registers sit
        within 100 um of these pins
-   * - ``aca_frontend``
-     - ``sweep_valid``, ``sweep_addr`` in
-     - 500
-     - the sweep address selects the row index ahead of the front end's
-       edge-2 register, so the front end needs 276 ps inside. The epoch
-       control's registers sit within 60 um of these pins, and the top's side
-       of the path (clock to output, 60 um of route and buffer) takes about
-       150 ps of its 416 ps
    * - ``aca_frontend``
      - ``desc_*`` in
      - 400
@@ -406,7 +414,9 @@ Every exception is at the top, and each has its reason above it in the SDC.
      - the chains stay in one domain
 
 No clock groups and no full false paths are used, so every crossing keeps a
-bound.
+bound. The top also holds the tiles' ``upd_op[2]`` pins at 0 by case analysis
+in both modes, because revision A0 issues no operation above 3 and the front end
+ties that output low.
 
 Flow stages
 -----------
@@ -457,8 +467,9 @@ to 3 continue from ``u_tile3`` through the top's core-domain flops, and chain 4
 holds the APB-domain flops.
 
 In the flow's own sessions the case analysis on ``scan_en`` and ``scan_mode``
-is lifted and both get an input delay of 0, so that repair buffers the scan
-enable tree and times the shift paths. Sign-off reads the SDC as committed.
+is lifted, and both get an input delay of 0 and a bound of 5,000 ps, half the
+shift cycle. Repair then buffers the scan enable tree and times the shift
+paths. Sign-off reads the SDC as committed.
 
 Repair first uses LVT cells only. Where setup still fails, the resizer may
 swap cells to SLVT. Flip-flops and clock gates stay LVT in every pass, and
@@ -483,8 +494,9 @@ comes out the same stops the cascade.
 ``make check-LEVEL`` runs ``scripts/check_floorplan.tcl`` and
 ``scripts/vt_share.tcl`` on the placed database. The check holds the placed
 design and the settings to the floorplan: routing and supply layers against
-the specification's limits, pin layers and sides, utilization, rows out of the
-macro halos, macro orientations and the SRAMs' pin edges, channel widths at the
+the specification's limits, pin layers and sides, utilization (for the top,
+the share of the free core that its own cells fill, at most 60%), rows out of
+the macro halos, macro orientations and the SRAMs' pin edges, channel widths at the
 top, and the scan chains from every ``scan_in`` to its ``scan_out``.
 ``make early-LEVEL`` runs ``signoff run signoff/LEVEL.toml --early`` on the
 placed database, which judges the constraints, the exceptions and the taps.

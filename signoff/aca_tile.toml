@@ -8,6 +8,27 @@ synth = "build/aca_tile/1_synth.v"
 odb = "build/aca_tile/6_final.odb"
 gds = "build/aca_tile/6_final.gds"
 
+# Port budgets, functional mode
+# Row ports run between partitions: each side keeps 150 ps, so 650 ps lie outside
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.65]
+output_ns = [0.0, 0.65]
+
+# Port budgets, scan shift at 100 MHz
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+# Drivers and loads, every mode
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func/aca_tile.sdc"]

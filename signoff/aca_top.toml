@@ -8,6 +8,19 @@ synth = "build/aca_top/1_synth.v"
 odb = "build/aca_top/6_final.odb"
 gds = "build/aca_top/6_final.gds"
 
+# Scan ports in functional mode carry no data; the chains run in shift
+[[timing.port]]
+name = "scan_*[4]"
+modes = ["func"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func/aca_top.sdc"]

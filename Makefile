@@ -1,0 +1,135 @@
+# Sunflower-ACA
+
+FLOW_HOME ?= /opt/orfs/flow
+THREADS ?= 8
+BUILD := build
+PARTITIONS := aca_tile aca_frontend
+LEVELS := $(PARTITIONS) aca_top
+
+OPENROAD := openroad -no_init -exit
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+.PHONY: FORCE place check early
+
+# Sources and settings of each level
+common_rtl := $(wildcard rtl/pkg/*.sv rtl/lib/*.sv rtl/mem/*.sv)
+rtl_aca_tile := $(common_rtl) $(wildcard rtl/tile/*.sv)
+rtl_aca_frontend := $(common_rtl) $(wildcard rtl/frontend/*.sv)
+rtl_aca_top := $(common_rtl) $(wildcard rtl/tile/*.sv rtl/frontend/*.sv rtl/top/*.sv)
+sdc_files = constraints/func/$(1).sdc constraints/shift/$(1).sdc constraints/shared.sdc constraints/sram.sdc
+flow_files := flow/common.tcl flow/settings.tcl
+settings_files = flow/settings/$(1).tcl $(foreach block,$(blocks_$(1)),flow/settings/$(block).tcl)
+pdn_script_aca_tile := flow/pdn/partition.tcl
+pdn_script_aca_frontend := flow/pdn/partition.tcl
+pdn_script_aca_top := flow/pdn/top.tcl
+blocks_aca_top := $(PARTITIONS)
+synth_post_aca_top := flow/synth/strip_parameters.tcl
+block_views = $(foreach block,$(blocks_$(1)),$(BUILD)/$(block)/$(block).lef $(BUILD)/$(block)/$(block)_slow.lib $(BUILD)/$(block)/$(block)_fast.lib)
+
+# Write the digest of a stage's inputs, and touch it only when the digest changes
+define digest
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+endef
+
+# Run one of the own OpenROAD stages, with its log under the level's folder
+define stage
+	@mkdir -p $(BUILD)/$(1)/logs
+	@echo "$(1): $(2)"
+	@$(4) LEVEL=$(1) DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) BLOCKS="$(blocks_$(1))" \
+	  $(OPENROAD) $(3) > $(BUILD)/$(1)/logs/$(2).log 2>&1 \
+	  || { tail -30 $(BUILD)/$(1)/logs/$(2).log; exit 1; }
+endef
+
+define level_rules
+# Synthesis in ORFS
+$(BUILD)/$(1)/1_synth.digest: FORCE
+	$$(call digest,$$(rtl_$(1)) flow/synth/common.mk flow/synth/$(1).mk constraints/func/$(1).sdc $$(synth_post_$(1)),$(DONT_USE))
+
+$(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/1_synth.digest
+	@echo "$(1): synthesis"
+	@mkdir -p $(BUILD)/$(1)/logs
+	@$$(MAKE) -C $$(FLOW_HOME) --no-print-directory DESIGN_CONFIG=$$(CURDIR)/flow/synth/$(1).mk \
+	  PROJECT_ROOT=$$(CURDIR) WORK_HOME=$$(CURDIR)/$(BUILD)/$(1)/orfs NUM_CORES=$$(THREADS) \
+	  DONT_USE_CELLS="$(DONT_USE)" clean_synth $(CURDIR)/$(BUILD)/$(1)/orfs/results/asap7/$(1)/base/1_2_yosys.v > $(BUILD)/$(1)/logs/1_synth.log 2>&1 \
+	  || { tail -30 $(BUILD)/$(1)/logs/1_synth.log; exit 1; }
+	@cp $(BUILD)/$(1)/orfs/results/asap7/$(1)/base/1_2_yosys.v $$@
+	$$(if $$(synth_post_$(1)),@tclsh $$(synth_post_$(1)) $$@)
+	@cp $(BUILD)/$(1)/orfs/reports/asap7/$(1)/base/synth_stat.txt $(BUILD)/$(1)/1_synth_stat.txt
+
+synth-$(1): $(BUILD)/$(1)/1_synth.v
+
+# Floorplan: outline, pins, macros, taps
+$(BUILD)/$(1)/2_1_floorplan.digest: FORCE | $(BUILD)/$(1)/1_synth.v $$(call block_views,$(1))
+	$$(call digest,$(BUILD)/$(1)/1_synth.v flow/floorplan/$(1).tcl $(flow_files) $$(call settings_files,$(1)) $$(call sdc_files,$(1)) $$(call block_views,$(1)))
+
+$(BUILD)/$(1)/2_1_floorplan.odb: $(BUILD)/$(1)/2_1_floorplan.digest
+	$$(call stage,$(1),2_1_floorplan,flow/floorplan/$(1).tcl)
+
+floorplan-$(1): $(BUILD)/$(1)/2_1_floorplan.odb
+
+# Power grid
+$(BUILD)/$(1)/2_2_pdn.digest: FORCE | $(BUILD)/$(1)/2_1_floorplan.odb
+	$$(call digest,$(BUILD)/$(1)/2_1_floorplan.odb $$(pdn_script_$(1)) $(flow_files) $$(call settings_files,$(1)))
+
+$(BUILD)/$(1)/2_2_pdn.odb: $(BUILD)/$(1)/2_2_pdn.digest
+	$$(call stage,$(1),2_2_pdn,$$(pdn_script_$(1)))
+
+pdn-$(1): $(BUILD)/$(1)/2_2_pdn.odb
+
+# Scan flop replacement
+$(BUILD)/$(1)/3_1_scan.digest: FORCE | $(BUILD)/$(1)/2_2_pdn.odb
+	$$(call digest,$(BUILD)/$(1)/2_2_pdn.odb flow/scan.tcl $(flow_files) $$(call settings_files,$(1)))
+
+$(BUILD)/$(1)/3_1_scan.odb: $(BUILD)/$(1)/3_1_scan.digest
+	$$(call stage,$(1),3_1_scan,flow/scan.tcl)
+
+scan-$(1): $(BUILD)/$(1)/3_1_scan.odb
+
+# Placement, chain stitching and repair
+$(BUILD)/$(1)/3_2_place.digest: FORCE | $(BUILD)/$(1)/3_1_scan.odb
+	$$(call digest,$(BUILD)/$(1)/3_1_scan.odb flow/place.tcl flow/stitch.tcl $(flow_files) $$(call settings_files,$(1)) $$(call sdc_files,$(1)) $$(call block_views,$(1)))
+
+$(BUILD)/$(1)/3_2_place.odb: $(BUILD)/$(1)/3_2_place.digest
+	$$(call stage,$(1),3_2_place,flow/place.tcl)
+
+place-$(1): $(BUILD)/$(1)/3_2_place.odb
+
+# Own checks on the placed design
+check-$(1): $(BUILD)/$(1)/3_2_place.odb
+	@LEVEL=$(1) ODB=$$< $(OPENROAD) scripts/check_floorplan.tcl
+	@ODB=$$< $(OPENROAD) scripts/vt_share.tcl
+
+# Constraints and taps by signoff
+early-$(1): $(BUILD)/$(1)/3_2_place.odb
+	@test -f signoff/$(1).toml || { echo "early-$(1): signoff/$(1).toml is missing"; exit 1; }
+	signoff run signoff/$(1).toml --early $$<
+
+.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) scan-$(1) place-$(1) check-$(1) early-$(1)
+endef
+
+# Abstracts of a partition for the top: LEF, and Liberty written one corner a session
+define view_rules
+$(BUILD)/$(1)/views.digest: FORCE | $(BUILD)/$(1)/3_2_place.odb
+	$$(call digest,$(BUILD)/$(1)/3_2_place.odb flow/abstract.tcl $(flow_files) $$(call settings_files,$(1)) $$(call sdc_files,$(1)))
+
+$(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1)_slow.lib $(BUILD)/$(1)/$(1)_typical.lib $(BUILD)/$(1)/$(1)_fast.lib &: $(BUILD)/$(1)/views.digest
+	$$(call stage,$(1),4_abstract_slow,flow/abstract.tcl,ACA_CORNER=SS)
+	$$(call stage,$(1),4_abstract_typical,flow/abstract.tcl,ACA_CORNER=TT)
+	$$(call stage,$(1),4_abstract_fast,flow/abstract.tcl,ACA_CORNER=FF)
+
+abstract-$(1): $(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1)_slow.lib $(BUILD)/$(1)/$(1)_typical.lib $(BUILD)/$(1)/$(1)_fast.lib
+
+.PHONY: abstract-$(1)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+$(foreach block,$(PARTITIONS),$(eval $(call view_rules,$(block))))
+
+place: $(foreach level,$(LEVELS),place-$(level))
+check: $(foreach level,$(LEVELS),check-$(level))
+early: $(foreach level,$(LEVELS),early-$(level))
+
+# Clock tree, routing and the final views
+-include flow/back_end.mk

@@ -1,0 +1,53 @@
+# Front end, functional mode
+
+# Core clock
+create_clock -name core_clk -period 800 [get_ports core_clk]
+set_clock_uncertainty -setup 24 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# Test controls
+# Hold scan_en and scan_mode at 0, so that the scan multiplexers and clock gates sit in their functional position
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_mode]
+
+# Derates, drivers and loads
+source [file join [file dirname [info script]] .. shared.sdc]
+source [file join [file dirname [info script]] .. sram.sdc]
+
+# Port budgets
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival core_clk]
+
+# Descriptor from the top's port buffers
+set descriptor_inputs [get_ports {desc_valid desc_key* desc_length* desc_class*}]
+set_input_delay {*}$outside -max 400 $descriptor_inputs
+set_input_delay {*}$outside -min 0 $descriptor_inputs
+
+# Estimate return to the top's port register
+set estimate_outputs [get_ports {est_valid est_bytes* est_packets* est_heavy}]
+set_output_delay {*}$outside -max 650 $estimate_outputs
+set_output_delay {*}$outside -min 0 $estimate_outputs
+
+# Update bus to the tiles
+set update_outputs [get_ports {upd_op* upd_length* upd_class* row*_upd_index* row*_upd_random*}]
+set_output_delay {*}$outside -max 650 $update_outputs
+set_output_delay {*}$outside -min 0 $update_outputs
+
+# Row returns from the tiles
+set return_inputs [get_ports {row*_ret_valid row*_ret_bytes* row*_ret_packets*}]
+set_input_delay {*}$outside -max 650 $return_inputs
+set_input_delay {*}$outside -min 0 $return_inputs
+
+# Register access, sweep requests and reports from the top logic
+set control_inputs [get_ports {cfg_valid cfg_write cfg_addr* cfg_wdata* sweep_valid sweep_addr* rpt_ready core_rst_n}]
+set_input_delay {*}$outside -max 650 $control_inputs
+set_input_delay {*}$outside -min 0 $control_inputs
+set control_outputs [get_ports {cfg_ready cfg_rdata* sweep_ready rpt_valid rpt_data* rpt_last}]
+set_output_delay {*}$outside -max 650 $control_outputs
+set_output_delay {*}$outside -min 0 $control_outputs
+
+# Scan chain links
+set_input_delay {*}$outside -max 650 [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$outside -max 650 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]

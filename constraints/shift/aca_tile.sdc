@@ -1,0 +1,24 @@
+# Row tile, scan shift
+
+# Core clock at the shift rate
+create_clock -name core_clk -period 10000 [get_ports core_clk]
+set_clock_uncertainty -setup 300 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# Test controls
+# Hold scan_en and scan_mode at 1, so that every flip-flop shifts
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports scan_mode]
+
+# Derates, drivers and loads
+source [file join [file dirname [info script]] .. shared.sdc]
+source [file join [file dirname [info script]] .. sram.sdc]
+
+# Port budgets, half the shift cycle on every port
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival core_clk]
+set inputs [all_inputs -no_clocks]
+set_input_delay {*}$outside -max 5000 $inputs
+set_input_delay {*}$outside -min 0 $inputs
+set_output_delay {*}$outside -max 5000 [all_outputs]
+set_output_delay {*}$outside -min 0 [all_outputs]

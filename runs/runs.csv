@@ -1,0 +1,20 @@
+run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
+tile-0a,aca_tile,place,-23.69,-191.88,,,,4334,14060
+tile-0b,aca_tile,place,-1.42,-2.84,,,,4324,14060
+tile-1,aca_tile,synth,,,,,,1851.6,14251
+tile-1,aca_tile,place,-2.93,-7.98,,,,4300,13877
+tile-2,aca_tile,place,8.99,0.00,11.17,,,4302,13877
+tile-3,aca_tile,place,10.32,0.00,11.77,,,4326,13842
+tile-4,aca_tile,place,0.82,0.00,10.84,,,4326,13871
+frontend-1,aca_frontend,synth,,,,,,1444.4,9773
+frontend-1,aca_frontend,place,-53.65,-417.52,,,,2571,
+frontend-2,aca_frontend,place,5.12,0.00,11.02,,,2564,10745
+frontend-3,aca_frontend,synth,,,,,,1437.3,9749
+frontend-3,aca_frontend,place,4.06,0.00,10.94,,,2562,10777
+top-1,aca_top,synth,,,,,,1850.1,12262
+top-1,aca_top,floorplan,,,,,,,
+top-2,aca_top,place,-137.73,-592.55,11.43,,,39673,
+top-3,aca_top,synth,,,,,,1856.9,12455
+top-3,aca_top,place,33.27,0.00,11.02,,,39675,12363
+frontend-4,aca_frontend,place,0.76,0.00,10.99,,,2565,10757
+top-4,aca_top,place,12.24,0.00,10.93,,,39673,12363
