@@ -133,3 +133,41 @@ early: $(foreach level,$(LEVELS),early-$(level))
 
 # Clock tree, routing and the final views
 -include flow/back_end.mk
+
+# Models, bench and sign-off runs
+SIGNOFF_JOBS ?= 4
+
+.PHONY: model trace function ci images
+
+model:
+	$(MAKE) -C model/murphi all
+
+trace:
+	python3 model/make_trace.py
+
+function:
+	signoff run signoff/aca_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/function
+
+# Early sign-off of a level that CI does not place, on its synthesized netlist
+early-synth-%: $(BUILD)/%/1_synth.v
+	signoff run signoff/$*.toml --early $< -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$*.early
+
+# The test command of continuous integration
+ci:
+	@echo "ci: function of the RTL and the bench"
+	$(MAKE) --no-print-directory function
+	@echo "ci: row tile through global placement"
+	$(MAKE) --no-print-directory place-aca_tile check-aca_tile early-aca_tile
+	@echo "ci: front end and top on their synthesized netlists"
+	$(MAKE) --no-print-directory early-synth-aca_frontend early-synth-aca_top
+	@echo "ci: done"
+
+# Layout pictures of the placed or final databases
+images:
+	@for level in $(LEVELS); do \
+	  odb=$(BUILD)/$$level/6_final.odb; test -f $$odb || odb=$(BUILD)/$$level/3_2_place.odb; \
+	  echo "images: $$level from $$odb"; \
+	  QT_QPA_PLATFORM=offscreen ODB=$$odb IMAGE=runs/$$level.png \
+	    BLOCK_LEFS="$(foreach block,$(PARTITIONS),$(BUILD)/$(block)/$(block).lef)" \
+	    $(OPENROAD) scripts/layout_image.tcl > $(BUILD)/$$level/logs/image.log 2>&1 || exit 1; \
+	done

@@ -76,8 +76,7 @@
   "flow": {
     "config": "flow/synth/aca_top.mk",
     "sdc": [
-      "constraints/func/aca_top.sdc",
-      "constraints/shift/aca_top.sdc"
+      "constraints/func/aca_top.sdc"
     ]
   },
   "goal": {

@@ -63,8 +63,7 @@
   "flow": {
     "config": "flow/synth/aca_frontend.mk",
     "sdc": [
-      "constraints/func/aca_frontend.sdc",
-      "constraints/shift/aca_frontend.sdc"
+      "constraints/func/aca_frontend.sdc"
     ]
   },
   "goal": {

@@ -62,8 +62,7 @@
   "flow": {
     "config": "flow/synth/aca_tile.mk",
     "sdc": [
-      "constraints/func/aca_tile.sdc",
-      "constraints/shift/aca_tile.sdc"
+      "constraints/func/aca_tile.sdc"
     ]
   },
   "goal": {
