@@ -56,6 +56,9 @@ module aca_tile
   assign bucket_in = (int'(upd_index[2:0]) >= B) ? 3'(int'(upd_index[2:0]) - B) : upd_index[2:0];
 
   // Register the operation, idle while clearing
+  // The code is decoded after the register, because the port budget leaves
+  // the input side of the tile little more than a buffer.
+  logic [2:0]             op3;
   logic                   update3;
   logic                   sweep3;
   logic                   inject3;
@@ -66,15 +69,15 @@ module aca_tile
 
   always_ff @(posedge core_clk) begin
     if (reset || clearing) begin
-      update3 <= 1'b0;
-      sweep3  <= 1'b0;
-      inject3 <= 1'b0;
+      op3 <= OP_IDLE;
     end else begin
-      update3 <= upd_op == OP_UPDATE;
-      sweep3  <= upd_op == OP_SWEEP;
-      inject3 <= upd_op == OP_INJECT;
+      op3 <= upd_op;
     end
   end
+
+  assign update3 = op3 == OP_UPDATE;
+  assign sweep3  = op3 == OP_SWEEP;
+  assign inject3 = op3 == OP_INJECT;
 
   always_ff @(posedge core_clk) begin
     address3 <= upd_index[INDEX_BITS-1:3];
