@@ -167,3 +167,43 @@ Second review of the plan
        connects inside the seam and the south-row tiles through the channels
        between them.
      - the floorplan check; top-level global route
+
+Findings during implementation
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - I1
+     - Slot s-5 injects a double error into word W, slot s-1 updates W from
+       the clean forwarded copy, and slot s updates W again. Slot s reads the
+       corrupted SRAM word in stage 6, so increments prepared for its exponent
+       do not match the base that the loop takes from slot s-1.
+     - high
+     - The candidates take their exponent from the base of the operation one
+       slot ahead whenever it hits the same word.
+     - ``test=ecc`` (directed case being added; see the README)
+   * - I2
+     - A core reset that lands after the core side has acknowledged a write,
+       but before the APB side has seen the acknowledge, let the write end
+       without ``apb_pslverr`` although the reset cleared the register.
+     - medium
+     - A reset synchronizer on ``apb_pclk`` gives the APB side the core reset
+       at once, and only the ``apb_pslverr`` register samples it. A reset in
+       the last APB cycle of an access can still let it end normally, as the
+       specification states.
+     - ``test=reset_together``
+   * - I3
+     - The front end took ``sweep_addr`` from its port through the slot
+       multiplexer into four index registers within the 126 ps that the
+       650 ps port budget leaves, and placed timing missed by 54 ps.
+     - medium
+     - The front end holds one sweep operation in a register loaded straight
+       from the ports.
+     - placed timing of the front end (run frontend-2)
