@@ -188,7 +188,7 @@ Findings during implementation
      - high
      - The candidates take their exponent from the base of the operation one
        slot ahead whenever it hits the same word.
-     - ``test=ecc`` (directed case being added; see the README)
+     - ``test=ecc``
    * - I2
      - A core reset that lands after the core side has acknowledged a write,
        but before the APB side has seen the acknowledge, let the write end

@@ -306,6 +306,12 @@ edge N+129. The front end drops descriptors without a return and sends only
 idle operations until this clear has ended, and this window counts as part of
 the core reset.
 
+At the pins, count as edge 0 the first rising edge of ``core_clk`` at which
+``core_rst_n`` is sampled high. The first descriptor that is acted on is then
+the one sampled on edge 133, and every descriptor sampled on an earlier edge is
+dropped. With ``scan_mode`` at 1 the core reset synchronizer is bypassed, which
+moves this edge to 131.
+
 Front end
 ---------
 

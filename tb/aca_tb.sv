@@ -154,6 +154,9 @@ module aca_tb;
   estimate_t   cfg_thresh_packets;
   bit          cfg_epoch_enable;
 
+  // One report can wait in the export path beyond the 64 entries of the queue
+  localparam int EXPORT_HOLD = 1;
+
   // Scoreboard state
   word_t        model_word  [ROWS][2][WORDS];
   logic [127:0] model_mask  [ROWS][WORDS];
@@ -163,6 +166,7 @@ module aca_tb;
   int           rpt_epoch;
   int           epoch_count;
   bit           sweep_active;
+  bit           sweep_exporting;
   int           sweep_next;
   int           sweep_epoch;
   int           front_hint;
@@ -171,9 +175,9 @@ module aca_tb;
   longint       model_ticks_missed;
   int           model_refused;
   int           saturations;
+  int           packet_saturations;
   int           rescales;
   int           det_budget;
-  int           report_hold = 0;
   int           reports_pushed = 0;
   int           sweep_exponent [WORDS][ROWS];
   bit           last_return_heavy;
@@ -255,6 +259,7 @@ module aca_tb;
     rpt_epoch = 0;
     epoch_count = 0;
     sweep_active = 1'b0;
+    sweep_exporting = 1'b0;
     sweep_next = 0;
     front_hint = 0;
     model_ecc_corr = 0;
@@ -313,6 +318,8 @@ module aca_tb;
         saturations++;
       model_word[r][0][a] = word_update(model_word[r][0][a], k, length, byte_compare(w), byte_rounding(w), eb[r]);
       if (word_exponent(model_word[r][0][a]) != e_before) rescales++;
+      if (word_exponent(model_word[r][1][a]) == 31 && word_mantissa(model_word[r][1][a], k) + increment(1, 31, packet_compare(w)) > MANT_MAX)
+        packet_saturations++;
       model_word[r][1][a] = word_update(model_word[r][1][a], k, 1, packet_compare(w), packet_rounding(w), ep[r]);
       model_wslot[r][a] = slot;
       if (eb[r] < min_b) min_b = eb[r];
@@ -324,7 +331,7 @@ module aca_tb;
     // Reported-flag table and report queue
     flag_index = {index[1][1:0], index[0]};
     if ((heavy_b || heavy_p) && !flag_table[flag_index]) begin
-      if (report_queue.size() < 64 + report_hold) begin
+      if (report_queue.size() < 64 + EXPORT_HOLD) begin
         rep.beat0 = key[63:0];
         rep.beat1 = {rpt_epoch[15:0], 2'b00, heavy_p, heavy_b, cls, key[103:64]};
         report_queue.push_back(rep);
@@ -387,11 +394,13 @@ module aca_tb;
     end
   endtask
 
+  // Count the sweep as running until the last beat of word 255 has left
   task automatic model_epoch_end();
-    if (sweep_active) begin
+    if (sweep_active || sweep_exporting) begin
       model_ticks_missed++;
     end else begin
       sweep_active = 1'b1;
+      sweep_exporting = 1'b1;
       sweep_epoch = epoch_count;
       epoch_count++;
       sweep_next = 0;
@@ -487,6 +496,9 @@ module aca_tb;
   // With one idle slot in every 40 and m_axis_tready high the sweep buffers never fill, so every idle slot of a
   // running sweep carries the next sweep operation and the bench knows its slot exactly.
   localparam int DET_SPACING = 40;
+
+  // Send this many random words at each exponent of the saturate walk
+  localparam int WALK_UPDATES = 80;
 
   traffic_t    traffic_mode = TRAFFIC_OFF;
   source_t     source = SOURCE_POOL;
@@ -640,16 +652,22 @@ module aca_tb;
 
   task automatic probe_resolve();
     longint boundary;
+    int expected;
+    bit dropped_seen;
     boundary = cycle - 11;
-    if (clear_latency < 0) begin
-      clear_latency = int'(boundary - probe_release);
-      $display("core reset: first descriptor returned was offered %0d cycles after the release", clear_latency);
-      if (clear_latency < 128 || clear_latency > 160)
-        fail($sformatf("post-reset clear ended %0d cycles after the release, expected 128 plus the reset pipeline", clear_latency));
-    end else if (int'(boundary - probe_release) != clear_latency) begin
-      fail($sformatf("post-reset clear ended %0d cycles after the release, %0d after the first reset",
-                     boundary - probe_release, clear_latency));
-    end
+    clear_latency = int'(boundary - probe_release);
+    expected = scan_mode ? 131 : 133;
+    $display("core reset: first descriptor acted on was sampled on edge %0d after the release, scan_mode %b",
+             clear_latency, scan_mode);
+    if (clear_latency != expected)
+      fail($sformatf("first descriptor acted on after the core reset sampled on edge %0d, expected %0d",
+                     clear_latency, expected));
+
+    // Check that the descriptor one edge earlier was offered and dropped
+    dropped_seen = 1'b0;
+    foreach (probe_log[i])
+      if (probe_log[i].at == boundary - 1) dropped_seen = 1'b1;
+    if (!dropped_seen) fail("bench: no descriptor offered on the edge before the first one acted on");
     probe = 1'b0;
     live = 1'b1;
     core_down = 1'b0;
@@ -712,7 +730,10 @@ module aca_tb;
       end else if (ax_packet_known) begin
         last_header = ax_packet.addr;
         packets_seen++;
-        if (ax_packet.addr == 255) sweep_done_cycle = cycle;
+        if (ax_packet.addr == 255) begin
+          sweep_done_cycle = cycle;
+          sweep_exporting = 1'b0;
+        end
       end
       ax_in_packet = 1'b0;
     end else if ((ax_dest == 1'b0 && ax_beat >= 16) || (ax_dest == 1'b1 && ax_beat >= 1)) begin
@@ -874,8 +895,7 @@ module aca_tb;
   task automatic reg_write(logic [11:0] addr, logic [31:0] data);
     logic [31:0] rdata;
     bit err, done;
-    if (addr == REG_CTRL && data[1] && !sweep_active) model_epoch_end();
-    else if (addr == REG_CTRL && data[1]) model_ticks_missed++;
+    if (addr == REG_CTRL && data[1]) model_epoch_end();
     apb_xfer(1'b1, addr, data, 4'b1111, rdata, err, done);
     if (!done || err) fail($sformatf("APB write to %h: done %b pslverr %b", addr, done, err));
     shadow_write(addr, data);
@@ -904,7 +924,7 @@ module aca_tb;
       REG_THRESH_BYTES: return {13'd0, cfg_thresh_bytes};
       REG_THRESH_PACKETS: return {13'd0, cfg_thresh_packets};
       REG_RPT_STATUS: return {16'(model_refused), 9'd0,
-                              7'((report_queue.size() > report_hold) ? report_queue.size() - report_hold : 0)};
+                              7'((report_queue.size() > EXPORT_HOLD) ? report_queue.size() - EXPORT_HOLD : 0)};
       default: begin
         if (addr >= REG_SEED_ROW0 && addr < REG_SEED_ROW0 + 16) return {21'd0, cfg_seed[(addr - REG_SEED_ROW0) >> 2]};
         if (addr >= REG_KEY_ROW0 && addr < REG_KEY_ROW0 + 16) return cfg_key[(addr - REG_KEY_ROW0) >> 2];
@@ -1099,6 +1119,19 @@ module aca_tb;
     program_config(seeds, keys, thresh_b, thresh_p, cfg_epoch_enable);
   endtask
 
+  // Flip data bits of one word in both banks of every row by double errors
+  // A leftover bit is paired with check bit c[0], which the next write replaces.
+  task automatic flip_bits(int addr, int bits [$]);
+    if (bits.size() % 2 == 1) bits.push_back(117);
+    for (int i = 0; i < bits.size(); i += 2) inject(addr, bits[i], bits[i + 1], 1'b0);
+  endtask
+
+  // Write every row key so that the next descriptor of a key gets the random word 0
+  task automatic zero_next_random(key_t key);
+    for (int r = 0; r < ROWS; r++) reg_write(REG_KEY_ROW0 + 12'(4 * r), key_crc32(key) ^ seq);
+    wait_cycles(4);
+  endtask
+
   // Runs
 
   task automatic run_workload();
@@ -1205,11 +1238,11 @@ module aca_tb;
   task automatic run_saturate();
     key_t ka, kc, kb;
     logic [10:0] index [ROWS];
-    logic [31:0] hash, x0, w, key_value;
+    key_t kw;
     word_t target;
     int bits [$];
-    int a;
-    watchdog_cycles = 60000;
+    int a, a_packet, exponent;
+    watchdog_cycles = 100000;
     bring_up();
     build_pool(64);
     program_random(19'h7FFFF, 19'h7FFFF);
@@ -1239,7 +1272,7 @@ module aca_tb;
     kb = rnd_key();
     for (int r = 0; r < ROWS; r++) index[r] = {8'd60, 3'd3};
     place_key(kb, index, 19'h7FFFF, 19'h7FFFF);
-    send_key(kb, 14'd100, 1);
+    send_key(kb, 14'd1, 1);
     wait_cycles(20);
     target = model_word[0][0][60];
     for (int b = 112; b <= 116; b++) if (!target[b]) bits.push_back(b);
@@ -1253,26 +1286,50 @@ module aca_tb;
     reg_expect_model(REG_ECC_UNCORR, "ECC_UNCORRECTABLE");
     reg_expect_model(REG_ECC_CORRECTED, "ECC_CORRECTED");
 
-    // Choose the row keys so that the next update carries one at exponent 31
-    hash = key_crc32(kb);
-    for (int t = 0; t < 4000000; t++) begin
-      x0 = rnd();
-      w = mix(x0);
-      if (w[30:14] == 0 && w[13:0] != 14'h3FFF) break;
-    end
-    key_value = x0 ^ hash ^ seq;
-    for (int r = 0; r < ROWS; r++) reg_write(REG_KEY_ROW0 + 12'(4 * r), key_value);
-    wait_cycles(4);
+    // Zero the next random word, so that both banks carry one at exponent 31
+    zero_next_random(kb);
     a = saturations;
+    a_packet = packet_saturations;
     send_key(kb, 14'd16383, 1);
     wait_cycles(14);
-    if (saturations - a != 4) fail("bench: saturation not reached in every row");
-    if (word_exponent(model_word[0][0][60]) != 31 || word_mantissa(model_word[0][0][60], 3) != MANT_MAX)
-      fail("bench: saturated word changed");
-    $display("saturate: saturated update in all four rows, then more updates at exponent 31");
+    if (saturations - a != 4 || packet_saturations - a_packet != 4)
+      fail("bench: saturation not reached in both banks of every row");
+    for (int b = 0; b < 2; b++)
+      if (word_exponent(model_word[0][b][60]) != 31 || word_mantissa(model_word[0][b][60], 3) != MANT_MAX)
+        fail("bench: saturated word changed");
+    $display("saturate: saturated update in both banks of all four rows, then more updates at exponent 31");
     send_key(kb, 14'd16383, 8);
     send_key(kb, 14'd1, 8);
     wait_cycles(20);
+
+    // Walk both banks through exponents 15 to 31 with mantissa bit 12 set and bit 13 clear
+    $display("saturate: both banks at exponents 15 to 31, %0d random words and one zero word each", WALK_UPDATES);
+    kw = rnd_key();
+    for (int r = 0; r < ROWS; r++) index[r] = {8'd90, 3'd5};
+    place_key(kw, index, 19'h7FFFF, 19'h7FFFF);
+    send_key(kw, 14'd1, 1);
+    wait_cycles(20);
+    bits.delete();
+    bits.push_back(14 * 5 + 12);
+    exponent = 0;
+    for (int e = 15; e <= 31; e++) begin
+      for (int i = 0; i < 5; i++) if (((exponent ^ e) >> i) & 1) bits.push_back(112 + i);
+      flip_bits(90, bits);
+      bits.delete();
+      exponent = e;
+      for (int r = 0; r < ROWS; r++)
+        for (int b = 0; b < 2; b++) begin
+          target = model_word[r][b][90] ^ model_mask[r][90][116:0];
+          if (word_exponent(target) != e || word_mantissa(target, 5) >> 12 != 1)
+            fail($sformatf("bench: row %0d bank %0d not at exponent %0d with mantissa bit 12 set", r, b, e));
+        end
+      for (int r = 0; r < ROWS; r++) reg_write(REG_KEY_ROW0 + 12'(4 * r), rnd());
+      wait_cycles(4);
+      send_key(kw, 14'd16383, WALK_UPDATES);
+      zero_next_random(kw);
+      send_key(kw, 14'd16383, 1);
+      wait_cycles(14);
+    end
     tick();
     wait_sweep_done(8000);
     drain_reports(2000);
@@ -1354,6 +1411,16 @@ module aca_tb;
       while (script.size() != 0) @(negedge core_clk);
       wait_cycles(30);
     end
+
+    // Update four and five slots after an exponent injection
+    // The second update reads the corrupted SRAM word in stage 6 but must take the exponent of the first one's word.
+    $display("ecc: exponent injection, updates four and five slots later");
+    inject(200, 112, 114, 1'b1);
+    for (int i = 1; i < 4; i++) script_push(2, '0, '0);
+    script_push(1, k, 14'd1000);
+    script_push(1, k, 14'd1000);
+    while (script.size() != 0) @(negedge core_clk);
+    wait_cycles(30);
     traffic_stop_and_drain();
     reg_expect_model(REG_ECC_UNCORR, "ECC_UNCORRECTABLE after near updates");
     reg_expect_model(REG_ECC_CORRECTED, "ECC_CORRECTED after near updates");
@@ -1403,7 +1470,7 @@ module aca_tb;
     key_t flows [$];
     logic [31:0] status;
     logic [10:0] ih, il;
-    int pushed_before;
+    int pushed_before, refused_before;
     watchdog_cycles = 60000;
     bring_up();
     build_pool(100);
@@ -1418,40 +1485,53 @@ module aca_tb;
     drain_reports(500);
     if (reports_seen != 1) fail($sformatf("flow reported %0d times, expected once", reports_seen));
 
-    // More than 64 new heavy flows against a full queue
-    $display("heavy: 70 new heavy flows with m_axis_tready low");
+    // Report distinct new heavy flows on back-to-back packets
+    $display("heavy: 24 new heavy flows back to back with m_axis_tready high");
+    reg_write(REG_THRESH_PACKETS, 32'd1);
+    wait_cycles(4);
+    pushed_before = reports_pushed;
+    refused_before = model_refused;
+    for (int f = 0; f < 24; f++) script_push(1, rnd_key(), 14'd64);
+    while (script.size() != 0) @(negedge core_clk);
+    wait_cycles(30);
+    drain_reports(500);
+    if (reports_pushed - pushed_before != 24)
+      fail($sformatf("bench: %0d of 24 back-to-back heavy flows asked for a report", reports_pushed - pushed_before));
+    if (model_refused != refused_before) fail("bench: report refused with the queue nearly empty");
+    if (reports_seen != reports_pushed) fail($sformatf("%0d reports left, %0d expected", reports_seen, reports_pushed));
+    reg_expect_model(REG_RPT_STATUS, "RPT_STATUS after back-to-back heavy flows");
+    reg_write(REG_THRESH_PACKETS, 32'd20);
+    wait_cycles(4);
+
+    // Fill the queue and the export path with m_axis_tready low
+    $display("heavy: 70 new heavy flows with m_axis_tready low, 65 held before a refusal");
     ready_mode = READY_LOW;
     wait_cycles(2);
+    pushed_before = reports_pushed;
+    refused_before = model_refused;
     for (int f = 0; f < 70; f++) begin
       flows.push_back(rnd_key());
       send_key(flows[f], 14'd64, 21);
-
-      // Learn how many reports the export path holds beside the full queue
-      // The top can take a report out of the queue while m_axis_tready is low, which adds to the queue's 64.
-      if (f == 63) begin
-        wait_cycles(20);
-        reg_read(REG_RPT_STATUS, status);
-        report_hold = report_queue.size() - int'(status[6:0]);
-        $display("heavy: %0d reports wait outside the queue with m_axis_tready low", report_hold);
-        if (report_hold < 0 || report_hold > 3)
-          fail($sformatf("RPT_STATUS count %0d with %0d reports outstanding", status[6:0], report_queue.size()));
-      end
-      if (f >= 63 && f <= 66) begin
+      if (f >= 62 && f <= 66) begin
         wait_cycles(20);
         reg_expect_model(REG_RPT_STATUS, $sformatf("RPT_STATUS after heavy flow %0d", f + 1));
       end
     end
-    send_key(flows[64 + report_hold], 14'd64, 3);
+    wait_cycles(30);
+    if (reports_pushed - pushed_before != 64 + EXPORT_HOLD)
+      fail($sformatf("bench: %0d reports held with m_axis_tready low, expected %0d", reports_pushed - pushed_before,
+                     64 + EXPORT_HOLD));
+    send_key(flows[64 + EXPORT_HOLD], 14'd64, 3);
     wait_cycles(30);
     reg_read(REG_RPT_STATUS, status);
     if (status[6:0] !== 7'd64) fail($sformatf("RPT_STATUS count %0d, expected 64", status[6:0]));
     if (status[31:16] !== 16'(model_refused))
       fail($sformatf("RPT_STATUS refused %0d, expected %0d", status[31:16], model_refused));
-    if (model_refused == 0) fail("bench: no refusal reached");
+    if (model_refused == refused_before) fail("bench: no refusal reached");
     ready_mode = READY_HIGH;
     drain_reports(3000);
     pushed_before = reports_pushed;
-    send_key(flows[64 + report_hold], 14'd64, 2);
+    send_key(flows[64 + EXPORT_HOLD], 14'd64, 2);
     send_key(flows[69], 14'd64, 1);
     wait_cycles(30);
     drain_reports(500);
@@ -1599,6 +1679,39 @@ module aca_tb;
     if (status[0] !== 1'b0) fail("STATUS.SWEEP_BUSY set after the sweep");
     reg_write(REG_TICKS_MISSED, 32'd7);
     reg_expect_model(REG_TICKS_MISSED, "TICKS_MISSED after clear");
+
+    // Tick while the last sweep packet waits, then run two epochs back to back
+    $display("registers: tick while the last sweep packet waits, then two epochs back to back");
+    reg_write(REG_CTRL, 32'd1);
+    tick();
+    wait (ax_in_packet && ax_dest == 1'b0 && ax_packet_known && ax_packet.addr == 255);
+    ready_mode = READY_LOW;
+    wait_cycles(4);
+    reg_read(REG_STATUS, status);
+    if (status[0] !== 1'b1) fail("STATUS.SWEEP_BUSY clear while the last sweep packet waits for m_axis_tready");
+    tick();
+    wait_cycles(8);
+    reg_expect_model(REG_EPOCH_COUNT, "EPOCH_COUNT after a tick while the last packet waits");
+    reg_expect_model(REG_TICKS_MISSED, "TICKS_MISSED after a tick while the last packet waits");
+    ready_mode = READY_HIGH;
+    wait_sweep_done(8000);
+    wait_cycles(8);
+    reg_read(REG_STATUS, status);
+    if (status[0] !== 1'b0) fail("STATUS.SWEEP_BUSY set after the sweep");
+    for (int n = 0; n < 2; n++) begin
+      tick();
+      wait_cycles(40);
+      reg_read(REG_STATUS, status);
+      if (status[0] !== 1'b1) fail($sformatf("STATUS.SWEEP_BUSY clear in sweep %0d of two back to back", n));
+      reg_expect_model(REG_EPOCH_COUNT, "EPOCH_COUNT in a back-to-back sweep");
+      tick();
+      wait_sweep_done(8000);
+      wait_cycles(8);
+      reg_expect_model(REG_TICKS_MISSED, "TICKS_MISSED after a back-to-back sweep");
+      reg_read(REG_STATUS, status);
+      if (status[0] !== 1'b0) fail("STATUS.SWEEP_BUSY set after the sweep");
+    end
+    reg_expect_model(REG_EPOCH_COUNT, "EPOCH_COUNT after two back-to-back sweeps");
     reg_write(REG_CTRL, 32'd0);
     tick();
     wait_cycles(40);
