@@ -18,3 +18,4 @@ top-3,aca_top,synth,,,,,,1856.9,12455
 top-3,aca_top,place,33.27,0.00,11.02,,,39675,12363
 frontend-4,aca_frontend,place,0.76,0.00,10.99,,,2565,10757
 top-4,aca_top,place,12.24,0.00,10.93,,,39673,12363
+tile-5,aca_tile,place,2.35,0.00,10.58,,,4364,14396

@@ -27,11 +27,11 @@ whole `signoff run` of each level are the next work.
 | Throughput | 1 descriptor per cycle | 1.000 | bench workload | met |
 | Descriptor to estimate return | 13 cycles at most | 11 | bench workload | met |
 | Sweep of all 16,384 buckets | 6,000 cycles | 4,743 | bench workload | met |
-| Core clock, tile, slow corner | 0.8 ns | WNS +0.8 ps placed | tile-4 | estimate: ideal clocks, typical SRAM views |
+| Core clock, tile, slow corner | 0.8 ns | WNS +2.4 ps placed | tile-5 | estimate: ideal clocks, typical SRAM views |
 | Core clock, front end, slow corner | 0.8 ns | WNS +0.8 ps placed | frontend-3 | estimate, as above |
 | Core clock, top, slow corner | 0.8 ns | WNS +12.2 ps placed | top-3 | estimate, as above; on placed partition views |
 | Hold at the fast corner | 8 ps uncertainty | not built | | open: needs the clock trees |
-| SLVT share per partition | 25% at most | tile 0%, front end 1.4% | tile-4, frontend-3 | met at placement |
+| SLVT share per partition | 25% at most | tile 0%, front end 1.4% | tile-5, frontend-3 | met at placement |
 | Partition utilization at RTL freeze | 51% | outlines set to 51% of the first synthesis | tile-1, frontend-1 | outlines recorded; RTL freeze not declared |
 | Top channels | 10 um at most | 10 um at most | top-3, floorplan check | met |
 | Static IR drop | 3% per rail (top 2%, partitions 1%) | not run | | open |
