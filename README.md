@@ -11,7 +11,7 @@ with 35 SRAM macros.
 
 ![Placed top level](runs/aca_top.png)
 
-The picture shows the placed top level of run top-3: the front end and
+The picture shows the placed top level of run top-4: the front end and
 `u_tile0` in the north row, the top's own logic under the front end, and
 `u_tile1` to `u_tile3` in the south row; the north-east quarter is cut out.
 
@@ -28,20 +28,20 @@ whole `signoff run` of each level are the next work.
 | Descriptor to estimate return | 13 cycles at most | 11 | bench workload | met |
 | Sweep of all 16,384 buckets | 6,000 cycles | 4,743 | bench workload | met |
 | Core clock, tile, slow corner | 0.8 ns | WNS +2.4 ps placed | tile-5 | estimate: ideal clocks, typical SRAM views |
-| Core clock, front end, slow corner | 0.8 ns | WNS +0.8 ps placed | frontend-3 | estimate, as above |
-| Core clock, top, slow corner | 0.8 ns | WNS +12.2 ps placed | top-3 | estimate, as above; on placed partition views |
+| Core clock, front end, slow corner | 0.8 ns | WNS +0.8 ps placed | frontend-4 | estimate, as above |
+| Core clock, top, slow corner | 0.8 ns | WNS +12.2 ps placed | top-4 | estimate, as above; on placed partition views |
 | Hold at the fast corner | 8 ps uncertainty | not built | | open: needs the clock trees |
-| SLVT share per partition | 25% at most | tile 0%, front end 1.4% | tile-5, frontend-3 | met at placement |
+| SLVT share per partition | 25% at most | tile 0%, front end 1.4% | tile-5, frontend-4 | met at placement |
 | Partition utilization at RTL freeze | 51% | outlines set to 51% of the first synthesis | tile-1, frontend-1 | outlines recorded; RTL freeze not declared |
-| Top channels | 10 um at most | 10 um at most | top-3, floorplan check | met |
+| Top channels | 10 um at most | 10 um at most | top-4, floorplan check | met |
 | Static IR drop | 3% per rail (top 2%, partitions 1%) | not run | | open |
-| Cells | about 117,000 planned | 79,208 (4 x 14,251 + 9,749 + 12,455) | tile-1, frontend-3, top-3 | below plan; see below |
+| Cells | about 117,000 planned | 79,208 (4 x 14,251 + 9,749 + 12,455) | tile-1, frontend-3, top-3 (synthesis) | below plan; see below |
 | Coverage | 90% of lines and branches | passes | signoff function | met |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | signoff function | met |
 
-Bench figures come from `signoff run signoff/aca_top.toml --only bench` at
-commit 9372763; the placement figures from the runs named, recorded in
-`runs/runs.csv` at commit c347014.
+Bench, coverage and mutant figures come from `make function` at commit
+c796919. The placement figures come from the runs named in `runs/runs.csv`:
+tile-5 at commit 9372763, frontend-4 and top-4 at commit c347014.
 
 `BUCKETS_PER_WORD` is 8, the largest accepted value, because the first
 synthesis came to 79,208 cells in all, below the planned 117,000, and the
