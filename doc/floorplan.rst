@@ -333,6 +333,16 @@ and register after its own uncertainty.
 ``core_rst_n`` is a registered synchronous input at the partitions and gets the
 normal budget. In shift every port of a partition gets 5,000 ps in and out.
 
+The minimum delays follow from the same register-to-register paths. The
+launching register outside the partition gives at least 20 ps of
+clock-to-output at the fast corner, so every partition input but the
+descriptor takes a minimum input delay of 20 ps, and every partition output
+must hold its data for 20 ps (a minimum output delay of -20 ps). With a
+minimum of 0 ps, the tile's input registers, whose clock arrives up to 190 ps
+after the pin at the slow corner, missed hold by up to 14 ps at the fast corner
+(run tile-route-1). The descriptor comes from outside the block and keeps a
+minimum of 0 ps. The flat timing across the levels checks both sides.
+
 Top budgets
 -----------
 

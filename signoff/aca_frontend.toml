@@ -15,11 +15,12 @@ name = "desc_*"
 modes = ["func"]
 input_ns = [0.0, 0.40]
 
-# Row ports run between partitions: each side keeps 150 ps, so 650 ps lie outside
+# Row ports run between partitions: each side keeps 150 ps, so 650 ps lie outside.
+# The launching register outside gives at least 20 ps.
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.65]
+input_ns = [0.02, 0.65]
 output_ns = [0.0, 0.65]
 
 # Port budgets, scan shift at 100 MHz

@@ -9,11 +9,12 @@ odb = "build/aca_tile/6_final.odb"
 gds = "build/aca_tile/6_final.gds"
 
 # Port budgets, functional mode
-# Row ports run between partitions: each side keeps 150 ps, so 650 ps lie outside
+# Row ports run between partitions: each side keeps 150 ps, so 650 ps lie outside.
+# The launching register outside gives at least 20 ps.
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.65]
+input_ns = [0.02, 0.65]
 output_ns = [0.0, 0.65]
 
 # Port budgets, scan shift at 100 MHz

@@ -15,6 +15,9 @@ source [file join [file dirname [info script]] .. shared.sdc]
 source [file join [file dirname [info script]] .. sram.sdc]
 
 # Port budgets
+# Every partition port but the descriptor runs between registers of two levels. The launching
+# register gives at least 20 ps of clock-to-output at the fast corner, so inputs take a minimum
+# delay of 20 ps and outputs must hold their data for 20 ps; the flat timing checks both sides.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
@@ -26,28 +29,28 @@ set_input_delay {*}$outside -min 0 $descriptor_inputs
 # Estimate return to the top's port register
 set estimate_outputs [get_ports {est_valid est_bytes* est_packets* est_heavy}]
 set_output_delay {*}$outside -max 650 $estimate_outputs
-set_output_delay {*}$outside -min 0 $estimate_outputs
+set_output_delay {*}$outside -min -20 $estimate_outputs
 
 # Update bus to the tiles
 set update_outputs [get_ports {upd_op* upd_length* upd_class* row*_upd_index* row*_upd_random*}]
 set_output_delay {*}$outside -max 650 $update_outputs
-set_output_delay {*}$outside -min 0 $update_outputs
+set_output_delay {*}$outside -min -20 $update_outputs
 
 # Row returns from the tiles
 set return_inputs [get_ports {row*_ret_valid row*_ret_bytes* row*_ret_packets*}]
 set_input_delay {*}$outside -max 650 $return_inputs
-set_input_delay {*}$outside -min 0 $return_inputs
+set_input_delay {*}$outside -min 20 $return_inputs
 
 # Register access, sweep requests and reports from the top logic
 set control_inputs [get_ports {cfg_valid cfg_write cfg_addr* cfg_wdata* sweep_valid sweep_addr* rpt_ready core_rst_n}]
 set_input_delay {*}$outside -max 650 $control_inputs
-set_input_delay {*}$outside -min 0 $control_inputs
+set_input_delay {*}$outside -min 20 $control_inputs
 set control_outputs [get_ports {cfg_ready cfg_rdata* sweep_ready rpt_valid rpt_data* rpt_last}]
 set_output_delay {*}$outside -max 650 $control_outputs
-set_output_delay {*}$outside -min 0 $control_outputs
+set_output_delay {*}$outside -min -20 $control_outputs
 
 # Scan chain links
 set_input_delay {*}$outside -max 650 [get_ports scan_in*]
-set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_input_delay {*}$outside -min 20 [get_ports scan_in*]
 set_output_delay {*}$outside -max 650 [get_ports scan_out*]
-set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+set_output_delay {*}$outside -min -20 [get_ports scan_out*]

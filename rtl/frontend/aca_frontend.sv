@@ -312,7 +312,7 @@ module aca_frontend
     if (!reset_n) begin
       return_valid <= 1'b0;
     end else begin
-      return_valid <= row0_ret_valid;
+      return_valid <= &ret_valid;
     end
   end
 
@@ -321,9 +321,11 @@ module aca_frontend
     logic [ESTIMATE_BITS-1:0] bytes_held;
     logic [ESTIMATE_BITS-1:0] packets_held;
 
+    // Gate by the front end's own record of the update, which is a register.
+    // The row's ret_valid arrives from a port too late to enable a clock gate.
     aca_clock_gate u_gate (
       .clk       (core_clk),
-      .enable    (ret_valid[row]),
+      .enable    (flow_valid[8]),
       .scan_en   (scan_en),
       .gated_clk (return_clk)
     );
@@ -409,7 +411,6 @@ module aca_frontend
   aca_frontend_report u_report (
     .core_clk      (core_clk),
     .reset_n       (reset_n),
-    .scan_en       (scan_en),
     .lookup_valid  (flow_valid[DECIDE_STAGE-1]),
     .lookup_word   (flow[DECIDE_STAGE-1].flag_index[12:6]),
     .decide_valid  (flow_valid[DECIDE_STAGE]),

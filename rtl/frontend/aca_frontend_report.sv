@@ -4,7 +4,6 @@ module aca_frontend_report
 (
   input  logic                  core_clk,
   input  logic                  reset_n,
-  input  logic                  scan_en,
   input  logic                  lookup_valid,
   input  logic [6:0]            lookup_word,
   input  logic                  decide_valid,
@@ -232,18 +231,13 @@ module aca_frontend_report
     end
   end
 
-  logic beat_clk;
-
-  aca_clock_gate u_beat_gate (
-    .clk       (core_clk),
-    .enable    (load_beat),
-    .scan_en   (scan_en),
-    .gated_clk (beat_clk)
-  );
-
-  always_ff @(posedge beat_clk) begin
-    rpt_data <= staged_high ? high_read : low_read;
-    rpt_last <= staged_high;
+  // Load the beat register by its enable, not a clock gate, because the enable
+  // follows rpt_ready and a gate would need it a whole tree delay early.
+  always_ff @(posedge core_clk) begin
+    if (load_beat) begin
+      rpt_data <= staged_high ? high_read : low_read;
+      rpt_last <= staged_high;
+    end
   end
 
 endmodule
