@@ -235,20 +235,16 @@ module aca_frontend
   end
 
   // Load the random words, the class and the key only with a descriptor
-  logic                   update_clk;
+  // The pipeline registers of the front end load by their enables. Clock gates
+  // sit a tree delay ahead of their flops, which these enables cannot afford.
   logic [KEY_BITS-1:0]    update_key;
 
-  aca_clock_gate u_update_gate (
-    .clk       (core_clk),
-    .enable    (desc_accepted),
-    .scan_en   (scan_en),
-    .gated_clk (update_clk)
-  );
-
-  always_ff @(posedge update_clk) begin
-    upd_random <= hash_random;
-    upd_class  <= desc_class_q;
-    update_key <= desc_key_q;
+  always_ff @(posedge core_clk) begin
+    if (desc_accepted) begin
+      upd_random <= hash_random;
+      upd_class  <= desc_class_q;
+      update_key <= desc_key_q;
+    end
   end
 
   assign row0_upd_index  = upd_index[0];
@@ -273,23 +269,19 @@ module aca_frontend
   end
 
   for (genvar stage = 3; stage <= DECIDE_STAGE; stage++) begin : g_flow
-    logic  stage_clk;
     flow_t held;
 
-    aca_clock_gate u_gate (
-      .clk       (core_clk),
-      .enable    (flow_valid[stage-1]),
-      .scan_en   (scan_en),
-      .gated_clk (stage_clk)
-    );
-
     if (stage == 3) begin : g_first
-      always_ff @(posedge stage_clk) begin
-        held <= {update_key, upd_class, upd_index[1][1:0], upd_index[0]};
+      always_ff @(posedge core_clk) begin
+        if (flow_valid[stage-1]) begin
+          held <= {update_key, upd_class, upd_index[1][1:0], upd_index[0]};
+        end
       end
     end else begin : g_next
-      always_ff @(posedge stage_clk) begin
-        held <= flow[stage-1];
+      always_ff @(posedge core_clk) begin
+        if (flow_valid[stage-1]) begin
+          held <= flow[stage-1];
+        end
       end
     end
 
@@ -317,22 +309,16 @@ module aca_frontend
   end
 
   for (genvar row = 0; row < ROWS; row++) begin : g_return
-    logic                     return_clk;
     logic [ESTIMATE_BITS-1:0] bytes_held;
     logic [ESTIMATE_BITS-1:0] packets_held;
 
-    // Gate by the front end's own record of the update, which is a register.
-    // The row's ret_valid arrives from a port too late to enable a clock gate.
-    aca_clock_gate u_gate (
-      .clk       (core_clk),
-      .enable    (flow_valid[8]),
-      .scan_en   (scan_en),
-      .gated_clk (return_clk)
-    );
-
-    always_ff @(posedge return_clk) begin
-      bytes_held   <= ret_bytes[row];
-      packets_held <= ret_packets[row];
+    // Load by the front end's own record of the update, which is a register,
+    // because the row's ret_valid arrives from a port with little time left.
+    always_ff @(posedge core_clk) begin
+      if (flow_valid[8]) begin
+        bytes_held   <= ret_bytes[row];
+        packets_held <= ret_packets[row];
+      end
     end
 
     assign row_bytes[row]   = bytes_held;
@@ -384,14 +370,6 @@ module aca_frontend
   assign packets_heavy = all_at_least(row_packets, thresh_packets);
 
   // Return the estimate (edge 10)
-  logic estimate_clk;
-
-  aca_clock_gate u_estimate_gate (
-    .clk       (core_clk),
-    .enable    (return_valid),
-    .scan_en   (scan_en),
-    .gated_clk (estimate_clk)
-  );
 
   always_ff @(posedge core_clk) begin
     if (!reset_n) begin
@@ -401,10 +379,12 @@ module aca_frontend
     end
   end
 
-  always_ff @(posedge estimate_clk) begin
-    est_bytes   <= minimum(row_bytes);
-    est_packets <= minimum(row_packets);
-    est_heavy   <= bytes_heavy | packets_heavy;
+  always_ff @(posedge core_clk) begin
+    if (return_valid) begin
+      est_bytes   <= minimum(row_bytes);
+      est_packets <= minimum(row_packets);
+      est_heavy   <= bytes_heavy | packets_heavy;
+    end
   end
 
   // Report heavy flows once per reporting epoch (decided at edge 10)
