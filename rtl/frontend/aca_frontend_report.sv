@@ -193,10 +193,20 @@ module aca_frontend_report
   end
 
   // Read one half at a time. The SRAM output holds the staged beat, so a read is issued only once that beat
-  // is sure to move on, which keeps rpt_ready away from the SRAM pins.
+  // is sure to move on.
+  // Two output entries take the beats, so that rpt_ready only moves a read pointer and a count: it arrives
+  // from the top with little of the cycle left, too little for the enables of 65 flops.
+  logic [63:0] output_data [2];
+  logic [1:0]  output_last;
+  logic        output_write;
+  logic        output_read;
+  logic [1:0]  output_count;
+  logic        take;
+
   assign beat_available = read_beat[7:1] != write_pointer;
-  assign read_issue     = beat_available & (~beat_staged | ~rpt_valid);
-  assign load_beat      = beat_staged & (~rpt_valid | rpt_ready);
+  assign load_beat      = beat_staged & (output_count != 2'd2);
+  assign read_issue     = beat_available & (~beat_staged | load_beat);
+  assign take           = rpt_valid & rpt_ready;
 
   always_ff @(posedge core_clk) begin
     if (!reset_n) begin
@@ -220,24 +230,34 @@ module aca_frontend_report
     end
   end
 
-  // Present the beat from a register
+  // Fill the output entries
   always_ff @(posedge core_clk) begin
-    if (!reset_n) begin
-      rpt_valid <= 1'b0;
-    end else if (load_beat) begin
-      rpt_valid <= 1'b1;
-    end else if (rpt_ready) begin
-      rpt_valid <= 1'b0;
+    if (load_beat) begin
+      output_data[output_write] <= staged_high ? high_read : low_read;
+      output_last[output_write] <= staged_high;
     end
   end
 
-  // Load the beat register by its enable, not a clock gate, because the enable
-  // follows rpt_ready and a gate would need it a whole tree delay early.
   always_ff @(posedge core_clk) begin
-    if (load_beat) begin
-      rpt_data <= staged_high ? high_read : low_read;
-      rpt_last <= staged_high;
+    if (!reset_n) begin
+      output_write <= 1'b0;
+      output_read  <= 1'b0;
+      output_count <= '0;
+      rpt_valid    <= 1'b0;
+    end else begin
+      if (load_beat) begin
+        output_write <= ~output_write;
+      end
+      if (take) begin
+        output_read <= ~output_read;
+      end
+      output_count <= output_count + 2'(load_beat) - 2'(take);
+      rpt_valid    <= (output_count + 2'(load_beat) - 2'(take)) != 2'd0;
     end
   end
+
+  // Present the oldest entry
+  assign rpt_data = output_data[output_read];
+  assign rpt_last = output_last[output_read];
 
 endmodule
