@@ -305,3 +305,61 @@ flag in the table of the new epoch, although no set of the new epoch made it,
 so a later packet of the flow would not be reported in that epoch.
 
 These three sequences are testbench cases for the front end.
+
+Replay in the testbench
+-----------------------
+
+Each counterexample is replayed on the design through the top-level ports by
+one run of the top-level testbench (``+test=NAME``), and the scoreboard checks
+every return, export beat, report and ECC counter exactly. The testbench knows
+the slot of a sweep operation in two places. After the slot in which
+``epoch_tick`` is sampled, the front end can send the sweep of word 0 in the
+fourth slot and not earlier, so the slots before it stay idle. The
+``same_word`` run checks this: an update in the fourth slot after an idle third
+slot is still exported, and the update in the fifth slot of the first case
+below counts on the swept word. During a sweep with one idle slot in every 40,
+each idle slot carries the next sweep operation, and no request follows word
+255, so the slots after its sweep stay idle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Counterexample
+     - Run
+     - Sequence on the design
+   * - ``ZERO_CANDIDATE_BROKEN``
+     - ``same_word``
+     - in the two slots after a tick, 9,000-byte updates of bucket 0 of word
+       0 (the second raises the exponent to 1), an idle slot, the sweep of word
+       0, and a 1,000-byte update of bucket 1 in the next slot, for which
+       inc(1) would be 500
+   * - ``FOURTH_FORWARD_BROKEN``, update and sweep
+     - ``same_word``
+     - an update of word 0 in the tick slot, three idle slots and the sweep of
+       word 0
+   * - ``FOURTH_FORWARD_BROKEN``, injection and two sweeps
+     - ``ecc``
+     - an injection of word 255, its sweep in the next slot, three idle slots,
+       and an update of word 255 that must count on the zero word without an
+       ECC event; the next epoch exports the word
+   * - ``FORWARD_BROKEN``
+     - ``heavy``
+     - two 16,000-byte packets of a new flow in consecutive slots, and of
+       another one two slots apart, each reported once
+   * - ``MASK_FROM_LOOKUP_BROKEN``
+     - ``heavy``
+     - just after a table clear, new flows on two flags of one invalid flag
+       word in consecutive slots, then one more packet of each, with exactly
+       two reports
+   * - ``CLEAR_KEEPS_SETS_BROKEN``
+     - ``heavy``
+     - a heavy packet of a new flow seven slots ahead of the word-255 sweep
+       operation, so decided on the clear edge, then the same flow in the new
+       reporting epoch, reported once in each epoch
+
+In the injection trace the second sweep is replaced by an update, because the
+top sweeps each word once per epoch. The update reads the word on the same
+edge as the sweep would, so it meets the same hazard. In the clear case the six
+slots after the heavy packet carry light flows, because they already belong to
+the new reporting epoch and the scoreboard applies the clear only from the
+sweep slot on.

@@ -402,7 +402,7 @@ on edge 11.
 
 The table is cleared by a core reset and at the end of each sweep, on the edge
 that ends the slot in which the sweep operation for word 255 is on the tile
-bus (that operation's edge 2). That edge starts a new reporting epoch. A
+bus (that operation's edge 3). That edge starts a new reporting epoch. A
 descriptor whose flag word is read on that edge or later belongs to the new
 reporting epoch, which includes descriptors up to six slots ahead of the sweep
 operation. The descriptor whose decision ends on that edge has its set

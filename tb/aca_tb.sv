@@ -486,11 +486,13 @@ module aca_tb;
   typedef enum int {SOURCE_POOL, SOURCE_LIST, SOURCE_TRACE} source_t;
   typedef enum int {READY_HIGH, READY_LOW, READY_RANDOM} ready_t;
 
+  // Script slots: 0 idle, 1 descriptor, 2 traffic, 3 idle slot that carries the held sweep operation
   typedef struct {
     int         kind;
     key_t       key;
     logic [13:0] length;
     logic [3:0] cls;
+    bit         tick;
   } script_t;
 
   // With one idle slot in every 40 and m_axis_tready high the sweep buffers never fill, so every idle slot of a
@@ -599,6 +601,8 @@ module aca_tb;
     busy = 1'b0;
     if (script.size() > 0) begin
       s = script.pop_front();
+      if (s.tick) epoch_tick = 1'b1;
+      if (s.kind == 3) det_budget++;
       if (s.kind == 1) begin
         desc_valid = 1'b1;
         desc_key = s.key;
@@ -1039,19 +1043,25 @@ module aca_tb;
       s.key = key;
       s.length = length;
       s.cls = key[3:0];
+      s.tick = 1'b0;
       script.push_back(s);
     end
     while (script.size() != 0) @(negedge core_clk);
     wait_cycles(1);
   endtask
 
-  task automatic script_push(int kind, key_t key, logic [13:0] length);
+  task automatic script_push(int kind, key_t key, logic [13:0] length, bit with_tick = 1'b0);
     script_t s;
     s.kind = kind;
     s.key = key;
     s.length = length;
     s.cls = key[3:0];
+    s.tick = with_tick;
     script.push_back(s);
+  endtask
+
+  task automatic script_wait();
+    while (script.size() != 0) @(negedge core_clk);
   endtask
 
   task automatic tick();
@@ -1126,6 +1136,33 @@ module aca_tb;
     for (int i = 0; i < bits.size(); i += 2) inject(addr, bits[i], bits[i + 1], 1'b0);
   endtask
 
+  // Flag index of a key under the current seeds
+  function automatic logic [12:0] flag_index_of(key_t key);
+    logic [10:0] index0, index1;
+    index0 = row_crc(key, cfg_seed[0], 0);
+    index1 = row_crc(key, cfg_seed[1], 1);
+    return {index1[1:0], index0};
+  endfunction
+
+  // Test that no flag of a flag word is set in the current reporting epoch
+  function automatic bit flag_word_clear(int word);
+    for (int i = 0; i < 64; i++) if (flag_table[64 * word + i]) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // Run a sweep in which every idle slot carries a sweep operation up to word 254, then stop at word 255
+  // Word 255 is then held by the front end and goes in the next idle slot of the script.
+  task automatic sweep_to_last_word();
+    set_traffic(TRAFFIC_DET);
+    wait_cycles(3);
+    @(negedge core_clk);
+    det_budget = 255;
+    tick();
+    wait (sweep_next >= 255 || !sweep_active);
+    set_traffic(TRAFFIC_BUSY);
+    if (sweep_next != 255 || det_budget != 0) fail("bench: sweep did not stop at word 255");
+  endtask
+
   // Write every row key so that the next descriptor of a key gets the random word 0
   task automatic zero_next_random(key_t key);
     for (int r = 0; r < ROWS; r++) reg_write(REG_KEY_ROW0 + 12'(4 * r), key_crc32(key) ^ seq);
@@ -1175,9 +1212,67 @@ module aca_tb;
 
   task automatic run_same_word();
     key_t k1, k2, k3, k4, k5;
+    key_t ka, kb;
     logic [10:0] index [ROWS];
-    watchdog_cycles = 40000;
+    logic [10:0] offset [ROWS];
+    logic [31:0] w;
+    int unsigned wrong;
+    watchdog_cycles = 60000;
     bring_up();
+
+    // Place two keys on buckets 0 and 1 of word 0 in every row
+    ka = rnd_key();
+    for (int r = 0; r < ROWS; r++) begin
+      index[r] = {8'd0, 3'd0};
+      offset[r] = 11'd1;
+    end
+    place_key(ka, index, 19'h7FFFF, 19'h7FFFF);
+    reg_write(REG_CTRL, 32'd1);
+    kb = ka ^ key_offset(offset);
+    for (int r = 0; r < ROWS; r++)
+      if (row_crc(kb, cfg_seed[r], r) != {8'd0, 3'd1}) fail($sformatf("bench: second key not on bucket 1 in row %0d", r));
+
+    // Find the first slot after a tick that can carry the sweep of word 0
+    // The tick is sampled in slot T. An update in slot T+4 after an idle slot T+3 must still be exported, so the
+    // front end does not hold the sweep in slot T+3. The next epoch shows that it does in slot T+4.
+    $display("same_word: update in the fourth slot after a tick is exported");
+    script_push(0, '0, '0, 1'b1);
+    repeat (3) script_push(0, '0, '0);
+    script_push(1, ka, 14'd100);
+    script_push(3, '0, '0);
+    script_wait();
+    wait_sweep_done(8000);
+    wait_cycles(20);
+
+    // Raise the exponent, sweep, and update the same word in the next slot
+    // The last update takes the swept zero word from the loop, so it must add inc(0) and not inc(1) of the word
+    // before the sweep.
+    $display("same_word: word at exponent 1 swept, then updated in the next slot");
+    for (int r = 0; r < ROWS; r++) begin
+      w = row_random(key_crc32(kb), cfg_key[r], seq + 2);
+      wrong = increment(1000, 1, byte_compare(w));
+      if (wrong == 1000) fail($sformatf("bench: inc(1) equals inc(0) in row %0d", r));
+    end
+    script_push(0, '0, '0, 1'b1);
+    script_push(1, ka, 14'd9000);
+    script_push(1, ka, 14'd9000);
+    script_push(0, '0, '0);
+    script_push(3, '0, '0);
+    script_push(1, kb, 14'd1000);
+    script_wait();
+    for (int r = 0; r < ROWS; r++)
+      if (sweep_exponent[0][r] != 1) fail($sformatf("bench: row %0d word 0 swept at exponent %0d", r, sweep_exponent[0][r]));
+    wait_sweep_done(8000);
+    wait_cycles(20);
+
+    // Update, three idle slots, then the sweep, which must take the update from four slots ahead
+    $display("same_word: update, three idle slots, sweep of the same word");
+    script_push(1, ka, 14'd700, 1'b1);
+    repeat (3) script_push(0, '0, '0);
+    script_push(3, '0, '0);
+    script_wait();
+    wait_sweep_done(8000);
+    wait_cycles(20);
     k1 = rnd_key();
     for (int r = 0; r < ROWS; r++) index[r] = {8'(12 + r), 3'(r + 1)};
     place_key(k1, index, 19'h7FFFF, 19'h7FFFF);
@@ -1457,6 +1552,31 @@ module aca_tb;
     reg_read(REG_STATUS, status);
     if (status[0] !== 1'b0) fail("STATUS.SWEEP_BUSY set after the sweep");
 
+    // Inject word 255, sweep it in the next slot, and update it four slots after the sweep
+    // Word 255 is used because no sweep request follows it, so the three slots after its sweep stay idle. The
+    // update reads the SRAM on the edge of the sweep's write and must take the forwarded zero word.
+    $display("ecc: injection, sweep in the next slot, three idle slots and an update of word 255");
+    k = rnd_key();
+    for (int r = 0; r < ROWS; r++) index[r] = {8'd255, 3'(r + 4)};
+    place_key(k, index, 19'h7FFFF, 19'h7FFFF);
+    send_key(k, 14'd900, 2);
+    wait_cycles(20);
+    sweep_to_last_word();
+    inject(255, 60, 60, 1'b1);
+    script_push(3, '0, '0);
+    repeat (3) script_push(0, '0, '0);
+    script_push(1, k, 14'd500);
+    script_wait();
+    set_traffic(TRAFFIC_OFF);
+    wait_sweep_done(8000);
+    wait_cycles(20);
+    reg_expect_model(REG_ECC_CORRECTED, "ECC_CORRECTED after the update four slots after the sweep");
+    reg_expect_model(REG_ECC_UNCORR, "ECC_UNCORRECTABLE after the update four slots after the sweep");
+    $display("ecc: next epoch exports word 255 with the update on a clean zero word");
+    tick();
+    wait_sweep_done(8000);
+    wait_cycles(20);
+
     // Clear the counters
     reg_write(REG_ECC_CORRECTED, 32'hFFFF_FFFF);
     reg_write(REG_ECC_UNCORR, 32'd0);
@@ -1467,7 +1587,11 @@ module aca_tb;
 
   task automatic run_heavy();
     key_t flow_a, heavy_key, light_key;
+    key_t flow_p, flow_q, flow_e;
     key_t flows [$];
+    key_t fillers [$];
+    logic [10:0] index [ROWS];
+    logic [12:0] flag_p, flag_q;
     logic [31:0] status;
     logic [10:0] ih, il;
     int pushed_before, refused_before;
@@ -1544,6 +1668,30 @@ module aca_tb;
     tick();
     wait_sweep_done(8000);
     wait_cycles(40);
+
+    // Two new flows on one flag word that the clear left invalid, back to back
+    // The second set must write only its own flag, because the first set has made the word valid by then.
+    $display("heavy: two new heavy flows on one invalid flag word, back to back");
+    pushed_before = reports_pushed;
+    flow_p = rnd_key();
+    flag_p = flag_index_of(flow_p);
+    do begin
+      flow_q = rnd_key();
+      flag_q = flag_index_of(flow_q);
+    end while (flag_q[12:6] != flag_p[12:6] || flag_q == flag_p);
+    if (!flag_word_clear(int'(flag_p[12:6]))) fail("bench: flag word already valid");
+    script_push(1, flow_p, 14'd16000);
+    script_push(1, flow_q, 14'd16000);
+    script_wait();
+    wait_cycles(20);
+    send_key(flow_p, 14'd64, 1);
+    send_key(flow_q, 14'd64, 1);
+    wait_cycles(30);
+    drain_reports(500);
+    if (reports_pushed - pushed_before != 2)
+      fail($sformatf("bench: %0d reports asked for two new heavy flows on one flag word", reports_pushed - pushed_before));
+    if (reports_seen != reports_pushed) fail($sformatf("%0d reports left, %0d expected", reports_seen, reports_pushed));
+
     pushed_before = reports_pushed;
     send_key(flow_a, 14'd64, 30);
     send_key(flows[3], 14'd1500, 12);
@@ -1570,6 +1718,56 @@ module aca_tb;
     if (last_return_heavy) fail("bench: light flow predicted heavy");
     drain_reports(500);
     reg_expect_model(REG_RPT_STATUS, "RPT_STATUS");
+
+    // A new flow heavy in consecutive slots, then in slots two apart
+    $display("heavy: new heavy flow in consecutive slots, then two slots apart");
+    for (int gap = 0; gap < 2; gap++) begin
+      pushed_before = reports_pushed;
+      do flow_p = rnd_key(); while (flag_table[flag_index_of(flow_p)]);
+      script_push(1, flow_p, 14'd16000);
+      if (gap > 0) script_push(0, '0, '0);
+      script_push(1, flow_p, 14'd16000);
+      script_wait();
+      wait_cycles(30);
+      drain_reports(500);
+      if (reports_pushed - pushed_before != 1)
+        fail($sformatf("bench: %0d reports asked for one new heavy flow", reports_pushed - pushed_before));
+      if (reports_seen != reports_pushed) fail($sformatf("%0d reports left, %0d expected", reports_seen, reports_pushed));
+    end
+
+    // Heavy packet decided on the edge of the table clear, then heavy again in the new reporting epoch
+    // The descriptor seven slots ahead of the word-255 sweep operation is decided on the clear edge, so its report
+    // keeps the old epoch and its flag set is dropped. The six slots after it already belong to the new reporting
+    // epoch, which the scoreboard applies only from the sweep slot on, so they carry light flows.
+    $display("heavy: report decided on the edge of the table clear, same flow in the new reporting epoch");
+    reg_write(REG_THRESH_PACKETS, 32'h7FFFF);
+    for (int f = 0; f < 4; f++) fillers.push_back(rnd_key());
+    list_key = fillers;
+    list_pos = 0;
+    list_length = 14'd1;
+    sweep_to_last_word();
+    foreach (fillers[f]) begin
+      for (int r = 0; r < ROWS; r++) index[r] = row_crc(fillers[f], cfg_seed[r], r);
+      if (!descriptor_light(index, list_length)) fail($sformatf("bench: filler flow %0d is near the threshold", f));
+    end
+    do flow_e = rnd_key(); while (flag_table[flag_index_of(flow_e)]);
+    pushed_before = reports_pushed;
+    script_push(1, flow_e, 14'd16000);
+    repeat (6) script_push(2, '0, '0);
+    script_push(3, '0, '0);
+    repeat (4) script_push(2, '0, '0);
+    script_push(1, flow_e, 14'd16000);
+    repeat (16) script_push(2, '0, '0);
+    script_push(1, flow_e, 14'd64);
+    script_wait();
+    set_traffic(TRAFFIC_OFF);
+    wait_sweep_done(8000);
+    wait_cycles(30);
+    drain_reports(500);
+    if (reports_pushed - pushed_before != 2)
+      fail($sformatf("bench: %0d reports asked around the table clear, expected 2", reports_pushed - pushed_before));
+    if (reports_seen != reports_pushed) fail($sformatf("%0d reports left, %0d expected", reports_seen, reports_pushed));
+    reg_expect_model(REG_RPT_STATUS, "RPT_STATUS after the table clear");
     $display("heavy: %0d reports, %0d refusals", reports_seen, model_refused);
   endtask
 

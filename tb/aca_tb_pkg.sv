@@ -223,4 +223,44 @@ package aca_tb_pkg;
     return '0;
   endfunction
 
+  // Find a key change that moves the index of every key by a given XOR in each row
+  // The row CRCs are linear in the key and the seed cancels, so key bits 43:0 span the 44 index bits of the four
+  // rows. Gauss-Jordan elimination over those bits gives the change.
+  function automatic key_t key_offset(logic [10:0] offset [ROWS]);
+    logic [43:0] image [44];
+    key_t        source [44];
+    logic [43:0] target, swap_image;
+    key_t        swap_source, result;
+    int          pivot;
+
+    // Map every key bit to the index bits it flips
+    for (int i = 0; i < 44; i++) begin
+      source[i] = key_t'(1) << i;
+      for (int r = 0; r < ROWS; r++) image[i][11*r +: 11] = row_crc(source[i], 11'd0, r);
+    end
+    for (int r = 0; r < ROWS; r++) target[11*r +: 11] = offset[r];
+
+    // Reduce to one key change per index bit
+    for (int j = 0; j < 44; j++) begin
+      pivot = -1;
+      for (int i = j; i < 44 && pivot < 0; i++) if (image[i][j]) pivot = i;
+      if (pivot < 0) return '0;
+      swap_image = image[j];
+      image[j] = image[pivot];
+      image[pivot] = swap_image;
+      swap_source = source[j];
+      source[j] = source[pivot];
+      source[pivot] = swap_source;
+      for (int i = 0; i < 44; i++)
+        if (i != j && image[i][j]) begin
+          image[i] = image[i] ^ image[j];
+          source[i] = source[i] ^ source[j];
+        end
+    end
+
+    result = '0;
+    for (int j = 0; j < 44; j++) if (target[j]) result = result ^ source[j];
+    return result;
+  endfunction
+
 endpackage
