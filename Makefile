@@ -110,14 +110,19 @@ early-$(1): $(BUILD)/$(1)/3_2_place.odb
 endef
 
 # Abstracts of a partition for the top: LEF, and Liberty written one corner a session
+# They come from the routed partition and its parasitics once its final database exists, else from the placed one.
+# The final database is no prerequisite, so that the top never starts a partition's back end.
+view_source = $(if $(wildcard $(BUILD)/$(1)/6_final.odb),6_final,3_2_place)
+view_inputs = $(BUILD)/$(1)/$(call view_source,$(1)).odb $(if $(filter 6_final,$(call view_source,$(1))),$(BUILD)/$(1)/6_final.spef)
+
 define view_rules
 $(BUILD)/$(1)/views.digest: FORCE | $(BUILD)/$(1)/3_2_place.odb
-	$$(call digest,$(BUILD)/$(1)/3_2_place.odb flow/abstract.tcl $(flow_files) $$(call settings_files,$(1)) $$(call sdc_files,$(1)))
+	$$(call digest,$$(call view_inputs,$(1)) flow/abstract.tcl $(flow_files) $$(call settings_files,$(1)) $$(call sdc_files,$(1)))
 
 $(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1)_slow.lib $(BUILD)/$(1)/$(1)_typical.lib $(BUILD)/$(1)/$(1)_fast.lib &: $(BUILD)/$(1)/views.digest
-	$$(call stage,$(1),4_abstract_slow,flow/abstract.tcl,ACA_CORNER=SS)
-	$$(call stage,$(1),4_abstract_typical,flow/abstract.tcl,ACA_CORNER=TT)
-	$$(call stage,$(1),4_abstract_fast,flow/abstract.tcl,ACA_CORNER=FF)
+	$$(call stage,$(1),4_abstract_slow,flow/abstract.tcl,ACA_CORNER=SS ACA_VIEW_SOURCE=$$(call view_source,$(1)))
+	$$(call stage,$(1),4_abstract_typical,flow/abstract.tcl,ACA_CORNER=TT ACA_VIEW_SOURCE=$$(call view_source,$(1)))
+	$$(call stage,$(1),4_abstract_fast,flow/abstract.tcl,ACA_CORNER=FF ACA_VIEW_SOURCE=$$(call view_source,$(1)))
 
 abstract-$(1): $(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1)_slow.lib $(BUILD)/$(1)/$(1)_typical.lib $(BUILD)/$(1)/$(1)_fast.lib
 

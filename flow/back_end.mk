@@ -18,13 +18,16 @@ define klayout_step
 	@$(3) > $(BUILD)/$(1)/logs/$(2).log 2>&1 || { tail -30 $(BUILD)/$(1)/logs/$(2).log; exit 1; }
 endef
 
+cts_script_aca_top := flow/cts_top.tcl
+
 define back_end_rules
 # Clock tree and repair in functional mode, then hold repair in shift mode
+cts_script_$(1) ?= flow/cts.tcl
 $(BUILD)/$(1)/4_cts.digest: FORCE | $(BUILD)/$(1)/3_2_place.odb
-	$$(call digest,$(BUILD)/$(1)/3_2_place.odb flow/cts.tcl flow/shift_hold.tcl $(back_end_files) $$(call settings_files,$(1)) $$(call sdc_files,$(1)))
+	$$(call digest,$(BUILD)/$(1)/3_2_place.odb $$(cts_script_$(1)) flow/shift_hold.tcl $(back_end_files) $$(call settings_files,$(1)) $$(call sdc_files,$(1)))
 
 $(BUILD)/$(1)/4_cts.odb: $(BUILD)/$(1)/4_cts.digest
-	$$(call stage,$(1),4_1_cts,flow/cts.tcl)
+	$$(call stage,$(1),4_1_cts,$$(cts_script_$(1)))
 	$$(call stage,$(1),4_2_shift_hold,flow/shift_hold.tcl)
 
 cts-$(1): $(BUILD)/$(1)/4_cts.odb

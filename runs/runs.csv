@@ -19,3 +19,12 @@ top-3,aca_top,place,33.27,0.00,11.02,,,39675,12363
 frontend-4,aca_frontend,place,0.76,0.00,10.99,,,2565,10757
 top-4,aca_top,place,12.24,0.00,10.93,,,39673,12363
 tile-5,aca_tile,place,2.35,0.00,10.58,,,4364,14396
+tile-tree-1a,aca_tile,cts,-33.8,-285.7,-6.3,,,4443,
+tile-tree-1b,aca_tile,cts,-7.3,-20.6,-5.7,,,4424,
+tile-route-1,aca_tile,cts,-9.6,-24.1,-4.8,,,4468,
+tile-route-1,aca_tile,grt,4.6,0.0,-12.1,0,,4467,
+tile-route-1,aca_tile,route,,,,0,0,4467,
+tile-route-1,aca_tile,final,-6.0,-19.5,-13.9,0,0,4427,15447
+frontend-tree-1,aca_frontend,cts,-103.3,-1379.8,-46.0,,,,
+top-tree-1a,aca_top,cts,-25.2,-156.2,-97.6,,,,
+top-tree-1b,aca_top,cts,9.6,0.0,-23.7,,,40286,

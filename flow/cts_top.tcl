@@ -1,0 +1,222 @@
+# Top clock tree
+
+source [file join [file dirname [info script]] back_end.tcl]
+load_back_end_stage 3_2_place
+read_constraints
+estimate_parasitics -placement
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# Take the partitions' clock pins off the clock net
+# The tree builder would hang them on a leaf of the register tree or on a macro tree of their own. They get
+# branches of their own once the register tree is built, clocked ahead of it by their insertion delay.
+set partitions {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set iterm [$inst findITerm core_clk]
+  $iterm disconnect
+  dict set partitions [$inst getName] [[$inst getMaster] getName]
+}
+puts "cts: [dict size $partitions] partition clock pins held off the tree"
+
+# Build the register tree in LVT buffers
+repair_clock_inverters
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
+  -distance_between_buffers 50 -repair_clock_nets
+detailed_placement
+estimate_parasitics -placement
+read_tree_constraints
+
+# Read a partition's insertion delay at one corner from its timing view
+# A view written from the placed partition has an ideal clock inside, so its registers sit at its pin
+proc insertion_delay {master corner} {
+  global build_dir
+  set final $build_dir/../$master/6_final.odb
+  set view $build_dir/../$master/${master}_$corner.lib
+  if {![file exists $final] || [file mtime $view] < [file mtime $final]} {
+    return 0.0
+  }
+  set channel [open $view]
+  set text [read $channel]
+  close $channel
+  if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> delay]} {
+    error "no max_clock_tree_path in the $corner view of $master"
+  }
+  return $delay
+}
+
+# Report the late clock arrival at a pin in ps, at each corner
+# A partition is timed at the output of its tap buffer, which stands next to its pin
+proc pin_arrival {pin_name} {
+  sta::worst_slack_cmd max
+  set pin [get_pins $pin_name]
+  set found {}
+  dict for {key time} [::clock_arrival::edges [lindex [$pin vertices] 0] rise max] {
+    lassign $key clock corner
+    if {$clock eq "core_clk"} {
+      dict set found $corner [expr {$time * 1e12}]
+    }
+  }
+  return $found
+}
+
+proc place_at {inst x y} {
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus PLACED
+}
+
+# Put a delay buffer ahead of a group of input pins on one net, next to a point of the die
+proc add_delay_stage {iterms x y} {
+  global block db
+  set count [incr ::delay_stages]
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_L] clkbuf_delay_$count]
+  set net [odb::dbNet_create $block clknet_delay_$count]
+  $net setSigType CLOCK
+  set source [[lindex $iterms 0] getNet]
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm Y] connect $net
+  place_at $buffer $x $y
+  return [list [$buffer findITerm A]]
+}
+set ::delay_stages 0
+
+# Measure the mean arrival at the top's own registers
+set top_mean {}
+foreach corner {slow fast} {
+  dict set top_mean $corner [mean_clock_arrival core_clk $corner]
+}
+puts [format "cts: top registers at %.1f ps (slow), %.1f ps (fast)" [dict get $top_mean slow] [dict get $top_mean fast]]
+
+# Start the branches from the clock port's net, where the tree builder splits the gated and ungated registers
+set root_net [[$block findBTerm core_clk] getNet]
+set register_inputs [lmap iterm [$root_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+set root_point {14.5 3.0}
+
+# Run a trunk of BUFx16f from the root up the top logic and east along the central channel
+# Each partition pin gets a BUFx8 of its own, driven from the nearest trunk stage
+set trunk_points {{14.0 55.0} {14.0 103.0} {60.0 103.0} {110.0 103.0} {160.0 103.0} {210.0 103.0}}
+set trunk_master [$db findMaster BUFx16f_ASAP7_75t_L]
+set tap_master [$db findMaster BUFx8_ASAP7_75t_L]
+set source $root_net
+set trunk_nets {}
+set index 0
+foreach point $trunk_points {
+  set buffer [odb::dbInst_create $block $trunk_master clkbuf_trunk_$index]
+  set net [odb::dbNet_create $block clknet_trunk_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm Y] connect $net
+  place_at $buffer {*}$point
+  lappend trunk_nets [list $net $point]
+  set source $net
+  incr index
+}
+set taps {}
+dict for {name master} $partitions {
+  set iterm [[$block findInst $name] findITerm core_clk]
+  set box [$iterm getBBox]
+  set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set best ""
+  foreach item $trunk_nets {
+    lassign $item net point
+    set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_point $point
+      set best_distance $distance
+    }
+  }
+  set tap [odb::dbInst_create $block $tap_master clkbuf_tap_$name]
+  set net [odb::dbNet_create $block clknet_tap_$name]
+  $net setSigType CLOCK
+  [$tap findITerm A] connect $best
+  [$tap findITerm Y] connect $net
+  $iterm connect $net
+  place_at $tap $x 103.0
+  dict set taps $name [list [$tap findITerm A] $best_point]
+}
+
+# Move the register tree behind a first delay stage, so that the port's net carries its final load
+set register_inputs [add_delay_stage $register_inputs {*}$root_point]
+global_connect
+estimate_parasitics -placement
+read_tree_constraints
+
+# Find when each partition's registers would see the clock without padding, and the latest of them
+set register_target 0.0
+dict for {name master} $partitions {
+  set arrival [expr {[dict get [pin_arrival clkbuf_tap_$name/Y] slow] + [insertion_delay $master slow]}]
+  puts [format "cts: %s registers at %.1f ps (slow) unpadded" $name $arrival]
+  set register_target [expr {max($register_target, $arrival)}]
+}
+set register_target [expr {max($register_target, [dict get $top_mean slow])}]
+puts [format "cts: registers of every level at %.1f ps (slow)" $register_target]
+
+# Pad each branch at its trunk end, and the register tree at its root, until its registers meet the target
+# at the slow corner; a BUFx4 stage adds about 26 ps there, and padding stops within 8 ps of the target
+dict for {name master} $partitions {
+  lassign [dict get $taps $name] input point
+  set input [list $input]
+  for {set stage 0} {$stage < 40} {incr stage} {
+    set arrival [expr {[dict get [pin_arrival clkbuf_tap_$name/Y] slow] + [insertion_delay $master slow]}]
+    if {$arrival > $register_target - 8} break
+    set input [add_delay_stage $input {*}$point]
+    estimate_parasitics -placement
+  }
+  puts [format "cts: %s padded by %d stages to %.1f ps (slow)" $name $stage $arrival]
+}
+set input $register_inputs
+for {set stage 1} {$stage < 40} {incr stage} {
+  set arrival [mean_clock_arrival core_clk slow]
+  if {$arrival > $register_target - 8} break
+  set input [add_delay_stage $input {*}$root_point]
+  estimate_parasitics -placement
+}
+puts [format "cts: register tree padded by %d stages to %.1f ps (slow)" $stage $arrival]
+global_connect
+detailed_placement
+estimate_parasitics -placement
+read_tree_constraints
+
+# Report the tree at both corners
+set lines [list [format "%-12s %-6s %10s %10s %10s %10s" pin corner pin_ps inside_ps register_ps top_ps]]
+dict for {name master} $partitions {
+  set arrival [pin_arrival clkbuf_tap_$name/Y]
+  foreach corner {slow fast} {
+    set inside [insertion_delay $master $corner]
+    set pin [dict get $arrival $corner]
+    lappend lines [format "%-12s %-6s %10.1f %10.1f %10.1f %10.1f" $name $corner $pin $inside \
+      [expr {$pin + $inside}] [mean_clock_arrival core_clk $corner]]
+  }
+}
+set report_dir $build_dir/reports
+file mkdir $report_dir
+set channel [open $report_dir/4_cts_partitions.txt w]
+puts $channel [join $lines "\n"]
+close $channel
+puts "cts: partition clocks\n[join $lines "\n"]"
+report_corners 4_cts_tree
+
+# Repair setup and hold at both corners, hold with a small margin
+repair_timing -setup_margin 10 -hold_margin 12 -repair_tns 100 -verbose
+detailed_placement
+estimate_parasitics -placement
+if {[sta::worst_slack_cmd max] < 0} {
+  allow_slvt
+  repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
+  repair_timing -hold -hold_margin 12 -verbose
+  detailed_placement
+  estimate_parasitics -placement
+}
+check_placement -verbose
+
+report_corners 4_1_cts
+report_design_area
+save_stage 4_1_cts
