@@ -142,7 +142,7 @@ early: $(foreach level,$(LEVELS),early-$(level))
 # Models, bench and sign-off runs
 SIGNOFF_JOBS ?= 4
 
-.PHONY: model trace function ci images
+.PHONY: model trace function ci images signoff
 
 model:
 	$(MAKE) -C model/murphi all
@@ -166,6 +166,15 @@ ci:
 	@echo "ci: front end and top on their synthesized netlists"
 	$(MAKE) --no-print-directory early-synth-aca_frontend early-synth-aca_top
 	@echo "ci: done"
+
+# Every level from a clean checkout to GDS, then its sign-off run
+# The partitions go first, because the top is built on their final views.
+signoff:
+	$(MAKE) --no-print-directory final-aca_tile final-aca_frontend
+	$(MAKE) --no-print-directory final-aca_top
+	signoff run signoff/aca_tile.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/aca_tile
+	signoff run signoff/aca_frontend.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/aca_frontend
+	signoff run signoff/aca_top.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/aca_top
 
 # Layout pictures of the placed or final databases
 images:
