@@ -317,9 +317,10 @@ and register after its own uncertainty.
      - row bus
    * - ``aca_frontend``
      - ``cfg_*``, ``sweep_*``, ``rpt_*``, ``est_*``, ``core_rst_n``
-     - 650
+     - 400
      - to and from the top logic below the front end, whose registers sit
-       within 100 um of these pins
+       within 100 um of these pins: 150 ps in the top and up to 250 ps of
+       route (run frontend-tree-2)
    * - ``aca_frontend``
      - ``desc_*`` in
      - 400

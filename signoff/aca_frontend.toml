@@ -10,6 +10,35 @@ gds = "build/aca_frontend/6_final.gds"
 
 # Port budgets, functional mode
 # The descriptor keeps the top's 320 ps plus 80 ps for its port buffers and route
+# The top logic's registers sit within 100 um of these pins: 150 ps in the top and 250 ps of route
+[[timing.port]]
+name = "est_*"
+modes = ["func"]
+output_ns = [-0.02, 0.40]
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["func"]
+input_ns = [0.02, 0.40]
+output_ns = [-0.02, 0.40]
+
+[[timing.port]]
+name = "sweep_*"
+modes = ["func"]
+input_ns = [0.02, 0.40]
+output_ns = [-0.02, 0.40]
+
+[[timing.port]]
+name = "rpt_*"
+modes = ["func"]
+input_ns = [0.02, 0.40]
+output_ns = [-0.02, 0.40]
+
+[[timing.port]]
+name = "core_rst_n"
+modes = ["func"]
+input_ns = [0.02, 0.40]
+
 [[timing.port]]
 name = "desc_*"
 modes = ["func"]

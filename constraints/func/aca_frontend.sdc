@@ -27,8 +27,10 @@ set_input_delay {*}$outside -max 400 $descriptor_inputs
 set_input_delay {*}$outside -min 0 $descriptor_inputs
 
 # Estimate return to the top's port register
+# The top's registers on this side sit within 100 um of the pins, so 400 ps lie outside: 150 ps in
+# the top and up to 250 ps of route.
 set estimate_outputs [get_ports {est_valid est_bytes* est_packets* est_heavy}]
-set_output_delay {*}$outside -max 650 $estimate_outputs
+set_output_delay {*}$outside -max 400 $estimate_outputs
 set_output_delay {*}$outside -min -20 $estimate_outputs
 
 # Update bus to the tiles
@@ -41,12 +43,12 @@ set return_inputs [get_ports {row*_ret_valid row*_ret_bytes* row*_ret_packets*}]
 set_input_delay {*}$outside -max 650 $return_inputs
 set_input_delay {*}$outside -min 20 $return_inputs
 
-# Register access, sweep requests and reports from the top logic
+# Register access, sweep requests and reports from the top logic, with the same 400 ps outside
 set control_inputs [get_ports {cfg_valid cfg_write cfg_addr* cfg_wdata* sweep_valid sweep_addr* rpt_ready core_rst_n}]
-set_input_delay {*}$outside -max 650 $control_inputs
+set_input_delay {*}$outside -max 400 $control_inputs
 set_input_delay {*}$outside -min 20 $control_inputs
 set control_outputs [get_ports {cfg_ready cfg_rdata* sweep_ready rpt_valid rpt_data* rpt_last}]
-set_output_delay {*}$outside -max 650 $control_outputs
+set_output_delay {*}$outside -max 400 $control_outputs
 set_output_delay {*}$outside -min -20 $control_outputs
 
 # Scan chain links
