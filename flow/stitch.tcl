@@ -146,10 +146,43 @@ proc stitch_group {flops sources sinks} {
       set previous [[$inst findITerm QN] getNet]
     }
     set sink [lindex $sinks $chain]
+    set old_net [$sink getNet]
     $sink disconnect
     $sink connect $previous
+    if {$old_net ne "NULL"} {
+      remove_dead_net $old_net
+    }
     puts "stitch: [$sink getName] gets [llength $members] flops, from [[lindex $members 0] getName] to [[lindex $members end] getName]"
   }
+}
+
+# Remove a net that drives nothing any more, with the buffers and ties that drove only it.
+# Synthesis buffers the constant on an RTL scan output, and that buffer would keep the port's name.
+proc remove_dead_net {net} {
+  if {[llength [$net getBTerms]] > 0} {
+    return
+  }
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      return
+    }
+    lappend drivers [$iterm getInst]
+  }
+  foreach inst $drivers {
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    puts "stitch: removing [$inst getName], which drove only [$net getName]"
+    odb::dbInst_destroy $inst
+    foreach input $inputs {
+      remove_dead_net $input
+    }
+  }
+  odb::dbNet_destroy $net
 }
 
 proc port_net {name} {

@@ -86,3 +86,8 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched by the physical flow after global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "scan_mode only steers reset synchronizers, and the front end has none"

@@ -47,3 +47,8 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched by the physical flow after global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["scan_mode", "upd_class"]
+reason = "scan_mode only steers reset synchronizers, and the tile has none; upd_class selects the class weights of revision B0 and is kept so that both revisions have the same pins"
