@@ -28,3 +28,4 @@ tile-route-1,aca_tile,final,-6.0,-19.5,-13.9,0,0,4427,15447
 frontend-tree-1,aca_frontend,cts,-103.3,-1379.8,-46.0,,,,
 top-tree-1a,aca_top,cts,-25.2,-156.2,-97.6,,,,
 top-tree-1b,aca_top,cts,9.6,0.0,-23.7,,,40286,
+tile-route-2,aca_tile,route,-1.70,-1.70,-16.38,0,0,4427,15439
