@@ -17,31 +17,41 @@ The picture shows the placed top level of run top-4: the front end and
 
 ## Status
 
-This is revision A0 after its trial netlist: the RTL, the testbench, the
-models, the constraints and the flow through global placement are in place at
-every level. Nothing is signed off yet. The clock trees, routing, GDS and the
-whole `signoff run` of each level are the next work.
+Revision A0 has its trial netlist and the first part of its full pass. The
+RTL, the testbench, the models, the constraints and the flow through global
+placement are in place at every level, and signoff's function checks pass.
+The row tile is routed to GDS and has had a whole `signoff run`: 24 checks
+pass, and five items stay open. The front end is in its back end and the top
+level has a clock tree trial only. Nothing is signed off yet.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
 | Throughput | 1 descriptor per cycle | 1.000 | bench workload | met |
 | Descriptor to estimate return | 13 cycles at most | 11 | bench workload | met |
 | Sweep of all 16,384 buckets | 6,000 cycles | 4,743 | bench workload | met |
-| Core clock, tile, slow corner | 0.8 ns | WNS +2.4 ps placed | tile-5 | estimate: ideal clocks, typical SRAM views |
-| Core clock, front end, slow corner | 0.8 ns | WNS +0.8 ps placed | frontend-4 | estimate, as above |
-| Core clock, top, slow corner | 0.8 ns | WNS +12.2 ps placed | top-4 | estimate, as above; on placed partition views |
-| Hold at the fast corner | 8 ps uncertainty | not built | | open: needs the clock trees |
+| Core clock, tile, routed, setup at SS | 0.8 ns | WNS -1.7 ps (1 endpoint) | tile-route-2 | open, in signoff/pending |
+| Hold, tile, routed, func at FF | 8 ps uncertainty | clean | tile-route-2 | met |
+| Hold, tile, routed, shift at FF | 8 ps uncertainty | WNS -16.2 ps (45 endpoints) | tile-route-2 | open, in signoff/pending |
+| Core clock, front end, placed, SS | 0.8 ns | WNS +0.8 ps | frontend-4 | estimate: ideal clocks, typical SRAM views |
+| Core clock, top, placed, SS | 0.8 ns | WNS +12.2 ps | top-4 | estimate, as above; on placed partition views |
+| Top clock tree across partition boundaries | 30 ps | tiles within 21 ps (SS) and 10 ps (FF) of the top's registers | top-tree-1 (trial) | front end open |
 | SLVT share per partition | 25% at most | tile 0%, front end 1.4% | tile-5, frontend-4 | met at placement |
+| Static IR drop, partition share | 1% | tile 0.85% | tile-route-2 | met for the tile; estimate (SRAM power as stated) |
+| Static IR drop, top share | 2% | not run | | open |
+| DRC and LVS | no marker | tile clean | tile-route-2 | met for the tile |
 | Partition utilization at RTL freeze | 51% | outlines set to 51% of the first synthesis | tile-1, frontend-1 | outlines recorded; RTL freeze not declared |
 | Top channels | 10 um at most | 10 um at most | top-4, floorplan check | met |
-| Static IR drop | 3% per rail (top 2%, partitions 1%) | not run | | open |
 | Cells | about 117,000 planned | 79,208 (4 x 14,251 + 9,749 + 12,455) | tile-1, frontend-3, top-3 (synthesis) | below plan; see below |
-| Coverage | 90% of lines and branches | passes | signoff function | met |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | signoff function | met |
+| Coverage | 90% of lines and branches | passes | function | met |
+| Mutants, top-level draw | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | function | met |
+| Mutants, tile draw | 26 of 30, 14 of 20 in control | 23 of 30, 16 of 20 | tile-route-2 | open, in signoff/pending |
 
-Bench, coverage and mutant figures come from `make function` at commit
-c796919. The placement figures come from the runs named in `runs/runs.csv`:
-tile-5 at commit 9372763, frontend-4 and top-4 at commit c347014.
+Bench, coverage and mutant figures of the top come from `make function` at
+commit c796919, and the bench passes at every later commit. The tile's routed
+figures come from run tile-route-2 (RTL of commit 9372763, constraints of
+commit 05e0f58). The placement figures come from the runs named in
+`runs/runs.csv`: tile-5 at commit 9372763, frontend-4 and top-4 at commit
+c347014. Run records are in `runs/`.
 
 `BUCKETS_PER_WORD` is 8, the largest accepted value, because the first
 synthesis came to 79,208 cells in all, below the planned 117,000, and the
@@ -50,11 +60,19 @@ parameter can only lower it. The counts per level are in `runs/runs.csv` and
 
 Open items:
 
-- Clock trees, routing, GDS, parasitics and the whole sign-off of every level
-  are not done, so no slack, hold, IR-drop, DRC or LVS figure exists yet.
-- The port registers of the estimate return and the AXI4-Stream outputs are
-  meant to sit on the clock branch nearest `core_clk` (design review S4); this
-  waits for the top-level clock tree.
+- The tile's five open sign-off items are listed in `signoff/pending`: 1.7 ps
+  of setup on the same-word loop, shift-mode hold at input-port registers, the
+  scan-output drivers (fixed in the flow, not yet rebuilt), the tile's own
+  mutant draw, and the figure record.
+- The front end was being routed after three fixes found by its clock tree
+  (runs frontend-tree-1 and -2); it has had no sign-off run yet.
+- The top level has a trial clock tree (top-tree-1) and is not routed, so no
+  top-level slack, IR-drop, DRC or LVS figure exists. The estimate-return and
+  AXI4-Stream registers are not yet on an early clock branch (design review
+  S4).
+- Not written yet: the flat timing across the levels, the scan shift
+  simulation through every chain, the four-state Icarus simulation, and RTL
+  freeze with the outlines in the limits.
 
 ## Using the repository
 
@@ -73,6 +91,8 @@ Verilator, KLayout and, for `make model`, rumur.
 | `make model` | the Murphi models of the bank pipeline and the flag table |
 | `make trace` | the reference model's trace for the bench's vectors run |
 | `make images` | the layout pictures in `runs/` |
+| `make signoff` | every level to GDS, partitions first, then each level's `signoff run` |
+| `make cts-LEVEL`, `route-LEVEL`, `final-LEVEL` | the back-end stages of a level |
 
 Each stage keeps a digest of its inputs, so it runs again only when their
 content changes. `build/` holds every result and can be removed at any time.
