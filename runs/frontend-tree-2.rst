@@ -47,3 +47,25 @@ after each change.
      - -103.1
      - +11.9
      - 1,424
+
+With the 400 ps budget on the ports to the top logic (commit bda72ef), the
+next run (frontend-route-1) closed the tree stage and reached global routing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS slow (ps)
+     - Hold WNS fast (ps)
+     - Overflow
+   * - after the tree and repair
+     - +0.7
+     - +12.0
+     -
+   * - global route
+     - -4.3 (TNS -14.6)
+     - +7.7
+     - 0
+
+Detailed routing of frontend-route-1 was still running when these figures
+were recorded, so the front end has no final database or sign-off run yet.

@@ -29,3 +29,5 @@ frontend-tree-1,aca_frontend,cts,-103.3,-1379.8,-46.0,,,,
 top-tree-1a,aca_top,cts,-25.2,-156.2,-97.6,,,,
 top-tree-1b,aca_top,cts,9.6,0.0,-23.7,,,40286,
 tile-route-2,aca_tile,route,-1.70,-1.70,-16.38,0,0,4427,15439
+frontend-route-1,aca_frontend,cts,0.7,0.0,12.0,,,,
+frontend-route-1,aca_frontend,grt,-4.3,-14.6,7.7,0,,,

@@ -32,7 +32,7 @@ level has a clock tree trial only. Nothing is signed off yet.
 | Core clock, tile, routed, setup at SS | 0.8 ns | WNS -1.7 ps (1 endpoint) | tile-route-2 | open, in signoff/pending |
 | Hold, tile, routed, func at FF | 8 ps uncertainty | clean | tile-route-2 | met |
 | Hold, tile, routed, shift at FF | 8 ps uncertainty | WNS -16.2 ps (45 endpoints) | tile-route-2 | open, in signoff/pending |
-| Core clock, front end, placed, SS | 0.8 ns | WNS +0.8 ps | frontend-4 | estimate: ideal clocks, typical SRAM views |
+| Core clock, front end, SS | 0.8 ns | WNS +0.8 ps placed; -4.3 ps at global route | frontend-4, frontend-route-1 | estimate: typical SRAM views; not routed |
 | Core clock, top, placed, SS | 0.8 ns | WNS +12.2 ps | top-4 | estimate, as above; on placed partition views |
 | Top clock tree across partition boundaries | 30 ps | tiles within 21 ps (SS) and 10 ps (FF) of the top's registers | top-tree-1 (trial) | front end open |
 | SLVT share per partition | 25% at most | tile 0%, front end 1.4% | tile-5, frontend-4 | met at placement |
@@ -64,8 +64,10 @@ Open items:
   of setup on the same-word loop, shift-mode hold at input-port registers, the
   scan-output drivers (fixed in the flow, not yet rebuilt), the tile's own
   mutant draw, and the figure record.
-- The front end was being routed after three fixes found by its clock tree
-  (runs frontend-tree-1 and -2); it has had no sign-off run yet.
+- The front end reached global routing with no overflow (setup -4.3 ps at
+  SS, hold clean, run frontend-route-1) after three fixes found by its clock
+  tree (runs frontend-tree-1 and -2); its detailed routing was not finished and
+  it has had no sign-off run yet.
 - The top level has a trial clock tree (top-tree-1) and is not routed, so no
   top-level slack, IR-drop, DRC or LVS figure exists. The estimate-return and
   AXI4-Stream registers are not yet on an early clock branch (design review
