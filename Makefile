@@ -176,6 +176,33 @@ signoff:
 	signoff run signoff/aca_frontend.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/aca_frontend
 	signoff run signoff/aca_top.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/aca_top
 
+# Flat timing of the whole hierarchy on every level's final netlist and parasitics, a session for each mode and corner
+flat_checks := $(foreach mode,func shift,$(foreach corner,SS FF,flat-timing-$(mode)-$(corner)))
+.PHONY: flat-timing flat-timing-self-test $(flat_checks)
+
+flat-timing: $(flat_checks)
+
+$(flat_checks): flat-timing-%:
+	@mkdir -p $(BUILD)/flat_timing
+	@echo "flat-timing: $*"
+	@MODE=$(word 1,$(subst -, ,$*)) CORNER=$(word 2,$(subst -, ,$*)) BUILD=$(BUILD) sta -no_init -exit scripts/flat_timing.tcl \
+	  > $(BUILD)/flat_timing/$*.log 2>&1 || { tail -30 $(BUILD)/flat_timing/$*.log; exit 1; }
+	@grep '^flat: [a-z]* [A-Z]* setup' $(BUILD)/flat_timing/$*.log
+
+flat-timing-self-test:
+	BUILD=$(BUILD) scripts/flat_timing_self_test.sh
+
+# Four-state reset check of the RTL in Icarus Verilog, after its self-test
+.PHONY: four-state four-state-tile-gates
+
+four-state:
+	python3 scripts/four_state.py --self-test
+	python3 scripts/four_state.py
+
+# The same check on the routed tile netlist, which this rule never builds
+four-state-tile-gates:
+	FLOW_HOME=$(FLOW_HOME) python3 scripts/four_state.py --level aca_tile --netlist $(BUILD)/aca_tile/6_final.v
+
 # Layout pictures of the placed or final databases
 images:
 	@for level in $(LEVELS); do \

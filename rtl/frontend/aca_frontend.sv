@@ -374,8 +374,12 @@ module aca_frontend
   always_ff @(posedge core_clk) begin
     if (!reset_n) begin
       est_valid <= 1'b0;
+      est_heavy <= 1'b0;
     end else begin
       est_valid <= return_valid;
+      if (return_valid) begin
+        est_heavy <= bytes_heavy | packets_heavy;
+      end
     end
   end
 
@@ -383,7 +387,6 @@ module aca_frontend
     if (return_valid) begin
       est_bytes   <= minimum(row_bytes);
       est_packets <= minimum(row_packets);
-      est_heavy   <= bytes_heavy | packets_heavy;
     end
   end
 

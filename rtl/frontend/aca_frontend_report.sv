@@ -234,6 +234,13 @@ module aca_frontend_report
   always_ff @(posedge core_clk) begin
     if (load_beat) begin
       output_data[output_write] <= staged_high ? high_read : low_read;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!reset_n) begin
+      output_last <= '0;
+    end else if (load_beat) begin
       output_last[output_write] <= staged_high;
     end
   end

@@ -172,10 +172,19 @@ module aca_export
   always_ff @(posedge core_clk) begin
     if (output_free && skid_valid) begin
       m_axis_tdata <= skid_data;
+    end else if (output_free && stream_take) begin
+      m_axis_tdata <= stream_data;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!top_rst_n) begin
+      m_axis_tlast <= 1'b0;
+      m_axis_tdest <= 1'b0;
+    end else if (output_free && skid_valid) begin
       m_axis_tlast <= skid_last;
       m_axis_tdest <= skid_dest;
     end else if (output_free && stream_take) begin
-      m_axis_tdata <= stream_data;
       m_axis_tlast <= stream_last;
       m_axis_tdest <= send_report;
     end

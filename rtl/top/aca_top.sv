@@ -213,15 +213,16 @@ module aca_top
   always_ff @(posedge core_clk) begin
     if (!top_rst_n) begin
       est_valid <= 1'b0;
+      est_heavy <= 1'b0;
     end else begin
       est_valid <= frontend_est_valid;
+      est_heavy <= frontend_est_heavy;
     end
   end
 
   always_ff @(posedge core_clk) begin
     est_bytes   <= frontend_est_bytes;
     est_packets <= frontend_est_packets;
-    est_heavy   <= frontend_est_heavy;
   end
 
   aca_frontend u_frontend (

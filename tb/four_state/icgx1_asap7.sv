@@ -1,0 +1,22 @@
+// ASAP7 integrated clock gate model
+`timescale 1ps/1ps
+
+module ICGx1_ASAP7_75t_L (
+  input  CLK,
+  input  ENA,
+  input  SE,
+  output GCLK
+);
+
+  reg enable_latch;
+
+  // Open the latch while the clock is low
+  always @(CLK or ENA or SE) begin
+    if (!CLK) begin
+      enable_latch = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule
