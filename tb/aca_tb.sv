@@ -1169,6 +1169,46 @@ module aca_tb;
     wait_cycles(4);
   endtask
 
+  // Write every row key so that the next descriptor of a key gets the given packet rounding bits in every row
+  task automatic set_next_packet_rounding(key_t key, logic [7:0] rounding);
+    logic [31:0] hash, candidate;
+    bit found;
+    hash = key_crc32(key);
+    for (int r = 0; r < ROWS; r++) begin
+      found = 1'b0;
+      for (int t = 0; t < 100000 && !found; t++) begin
+        candidate = rnd();
+        found = (packet_rounding(row_random(hash, candidate, seq)) == rounding);
+      end
+      if (!found) fail($sformatf("bench: no row key gives packet rounding bits %h in row %0d", rounding, r));
+      reg_write(REG_KEY_ROW0 + 12'(4 * r), candidate);
+    end
+    wait_cycles(4);
+  endtask
+
+  // Data of a word as its next reading operation will see it
+  function automatic word_t word_seen(int r, int b, int addr);
+    int status;
+    if (model_mask[r][addr] == '0) return model_word[r][b][addr];
+    return ecc_decode(ecc_encode(model_word[r][b][addr]) ^ model_mask[r][addr], status);
+  endfunction
+
+  // Turn one word into a target in both banks of every row by double errors
+  // Injections flip the same bits everywhere, so every row and bank must hold the same word before.
+  task automatic set_word(int addr, word_t target);
+    word_t current;
+    int bits [$];
+    current = word_seen(0, 0, addr);
+    for (int r = 0; r < ROWS; r++)
+      for (int b = 0; b < 2; b++)
+        if (word_seen(r, b, addr) !== current) fail($sformatf("bench: word %0d differs in row %0d bank %0d", addr, r, b));
+    for (int i = 0; i < DATA_BITS; i++) if (current[i] != target[i]) bits.push_back(i);
+    flip_bits(addr, bits);
+    for (int r = 0; r < ROWS; r++)
+      for (int b = 0; b < 2; b++)
+        if (word_seen(r, b, addr) !== target) fail($sformatf("bench: word %0d not set in row %0d bank %0d", addr, r, b));
+  endtask
+
   // Runs
 
   task automatic run_workload();
@@ -1333,10 +1373,11 @@ module aca_tb;
   task automatic run_saturate();
     key_t ka, kc, kb;
     logic [10:0] index [ROWS];
-    key_t kw;
+    key_t kw, kr, kn;
     word_t target;
     int bits [$];
-    int a, a_packet, exponent;
+    int a, a_packet, exponent, k;
+    logic [13:0] walk_length;
     watchdog_cycles = 100000;
     bring_up();
     build_pool(64);
@@ -1397,8 +1438,9 @@ module aca_tb;
     send_key(kb, 14'd1, 8);
     wait_cycles(20);
 
-    // Walk both banks through exponents 15 to 31 with mantissa bit 12 set and bit 13 clear
-    $display("saturate: both banks at exponents 15 to 31, %0d random words and one zero word each", WALK_UPDATES);
+    // Walk both banks through exponents 1 to 31 with mantissa bit 12 set and bit 13 clear
+    // Below exponent 15 the length is 1, so that the byte bank does not rescale and both banks stay in step.
+    $display("saturate: both banks at exponents 1 to 31, %0d random words and one zero word each", WALK_UPDATES);
     kw = rnd_key();
     for (int r = 0; r < ROWS; r++) index[r] = {8'd90, 3'd5};
     place_key(kw, index, 19'h7FFFF, 19'h7FFFF);
@@ -1407,7 +1449,8 @@ module aca_tb;
     bits.delete();
     bits.push_back(14 * 5 + 12);
     exponent = 0;
-    for (int e = 15; e <= 31; e++) begin
+    for (int e = 1; e <= 31; e++) begin
+      walk_length = (e < 15) ? 14'd1 : 14'd16383;
       for (int i = 0; i < 5; i++) if (((exponent ^ e) >> i) & 1) bits.push_back(112 + i);
       flip_bits(90, bits);
       bits.delete();
@@ -1420,10 +1463,66 @@ module aca_tb;
         end
       for (int r = 0; r < ROWS; r++) reg_write(REG_KEY_ROW0 + 12'(4 * r), rnd());
       wait_cycles(4);
-      send_key(kw, 14'd16383, WALK_UPDATES);
+      send_key(kw, walk_length, WALK_UPDATES);
       zero_next_random(kw);
-      send_key(kw, 14'd16383, 1);
+      send_key(kw, walk_length, 1);
       wait_cycles(14);
+    end
+
+    // Rescale the packet bank over odd mantissas, with every rounding bit set and then every one clear
+    // A packet sum at exponent 0 is always 16,384, so only the other buckets show the rounding bits.
+    $display("saturate: packet bank rescales with odd mantissas, rounding bits all set, then all clear");
+    for (int pass = 0; pass < 2; pass++) begin
+      a = 120 + pass;
+      k = 2 + 4 * pass;
+      kr = rnd_key();
+      for (int r = 0; r < ROWS; r++) index[r] = {8'(a), 3'(k)};
+      place_key(kr, index, 19'h7FFFF, 19'h7FFFF);
+      target = '0;
+      for (int j = 0; j < BUCKETS; j++) target[14 * j] = 1'b1;
+      target[14 * k +: 14] = 14'(MANT_MAX);
+      set_word(a, target);
+      set_next_packet_rounding(kr, (pass == 0) ? 8'hFF : 8'h00);
+      send_key(kr, 14'(rnd_range(1, 16383)), 1);
+      wait_cycles(14);
+      for (int r = 0; r < ROWS; r++)
+        if (word_exponent(model_word[r][1][a]) != 1) fail($sformatf("bench: packet bank of row %0d did not rescale", r));
+    end
+
+    // Normalize mantissas 1 to 8,192 at exponent 13, then a mantissa of 1 at exponents 12 down to 0
+    // Rows 1 to 3 count on a bucket that holds 12,288, so that row 0 gives the smallest estimate of every return.
+    $display("saturate: estimates of small mantissas at high exponents, row 0 smallest");
+    kn = rnd_key();
+    index[0] = {8'd140, 3'd1};
+    for (int r = 1; r < ROWS; r++) index[r] = {8'd140, 3'd2};
+    place_key(kn, index, 19'h7FFFF, 19'h7FFFF);
+    target = '0;
+    target[116:112] = 5'd13;
+    target[14 * 2 + 13] = 1'b1;
+    target[14 * 2 + 12] = 1'b1;
+    target[14 * 1] = 1'b1;
+    set_word(140, target);
+    exponent = 13;
+    for (int step = 0; step < 28; step++) begin
+      bits.delete();
+      if (step > 0 && step < 14) begin
+        bits.push_back(14 + step - 1);
+        bits.push_back(14 + step);
+      end else if (step == 14) begin
+        bits.push_back(14 + 13);
+        bits.push_back(14);
+      end
+      if (step > 14) begin
+        for (int i = 0; i < 5; i++) if (((exponent ^ (exponent - 1)) >> i) & 1) bits.push_back(112 + i);
+        exponent--;
+      end
+      flip_bits(140, bits);
+      send_key(kn, 14'd1, 1);
+      wait_cycles(14);
+      for (int r = 1; r < ROWS; r++)
+        for (int b = 0; b < 2; b++)
+          if (word_estimate(model_word[0][b][140], 1) >= word_estimate(model_word[r][b][140], 2))
+            fail($sformatf("bench: row 0 estimate not below row %0d in bank %0d", r, b));
     end
     tick();
     wait_sweep_done(8000);
@@ -1576,6 +1675,25 @@ module aca_tb;
     tick();
     wait_sweep_done(8000);
     wait_cycles(20);
+
+    // Correct a single error at every code bit while double errors fill the word with ones
+    // Word 201 goes to sweep buffer entry 1 and word 202 to entry 0, because every earlier sweep was whole.
+    $display("ecc: single errors at every code bit of word 201, words 201 and 202 filled with ones");
+    for (int b = 0; b <= 124; b++) begin
+      if (b % 2 == 0 && b < DATA_BITS) inject(201, b, b + 1, 1'b0);
+      inject(201, b, b, 1'b0);
+    end
+    for (int b = 0; b < DATA_BITS; b += 2) inject(202, b, b + 1, 1'b0);
+    for (int r = 0; r < ROWS; r++)
+      for (int b = 0; b < 2; b++)
+        if (word_seen(r, b, 201) !== '1 || word_seen(r, b, 202) !== '1)
+          fail($sformatf("bench: words 201 and 202 not filled with ones in row %0d bank %0d", r, b));
+    reg_expect_model(REG_ECC_CORRECTED, "ECC_CORRECTED after single errors at every bit");
+    reg_expect_model(REG_ECC_UNCORR, "ECC_UNCORRECTABLE after the fill");
+    tick();
+    wait_sweep_done(8000);
+    wait_cycles(20);
+    reg_expect_model(REG_ECC_CORRECTED, "ECC_CORRECTED after the sweep of the filled words");
 
     // Clear the counters
     reg_write(REG_ECC_CORRECTED, 32'hFFFF_FFFF);
