@@ -101,12 +101,17 @@ check-$(1): $(BUILD)/$(1)/3_2_place.odb
 	@LEVEL=$(1) ODB=$$< $(OPENROAD) scripts/check_floorplan.tcl
 	@ODB=$$< $(OPENROAD) scripts/vt_share.tcl
 
+# The same checks on the final database, fill and decap left out
+check-final-$(1): $(BUILD)/$(1)/6_final.odb
+	@LEVEL=$(1) ODB=$$< $(OPENROAD) scripts/check_floorplan.tcl
+	@ODB=$$< $(OPENROAD) scripts/vt_share.tcl
+
 # Constraints and taps by signoff
 early-$(1): $(BUILD)/$(1)/3_2_place.odb
 	@test -f signoff/$(1).toml || { echo "early-$(1): signoff/$(1).toml is missing"; exit 1; }
 	signoff run signoff/$(1).toml --early $$<
 
-.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) scan-$(1) place-$(1) check-$(1) early-$(1)
+.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) scan-$(1) place-$(1) check-$(1) check-final-$(1) early-$(1)
 endef
 
 # Abstracts of a partition for the top: LEF, and Liberty written one corner a session
@@ -130,7 +135,7 @@ abstract-$(1): $(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1)_slow.lib $(BUILD)/$(1)/
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
-$(foreach block,$(PARTITIONS),$(eval $(call view_rules,$(block))))
+$(foreach level,$(LEVELS),$(eval $(call view_rules,$(level))))
 
 place: $(foreach level,$(LEVELS),place-$(level))
 check: $(foreach level,$(LEVELS),check-$(level))
@@ -176,9 +181,32 @@ signoff:
 	signoff run signoff/aca_frontend.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/aca_frontend
 	signoff run signoff/aca_top.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/aca_top
 
+# Hand-off views of a level: GDS, LEF, Liberty at each corner, netlist, parasitics and the constraints of both modes
+handoff_views = 6_final.gds 6_final.v 6_final.spef $(1).lef $(1)_slow.lib $(1)_typical.lib $(1)_fast.lib
+.PHONY: handoff $(foreach level,$(LEVELS),handoff-$(level))
+
+handoff: $(foreach level,$(LEVELS),handoff-$(level))
+
+$(foreach level,$(LEVELS),handoff-$(level)): handoff-%: final-% abstract-%
+	@rm -rf $(BUILD)/handoff/$*
+	@mkdir -p $(BUILD)/handoff/$*/constraints/func $(BUILD)/handoff/$*/constraints/shift
+	@cp $(foreach view,$(call handoff_views,$*),$(BUILD)/$*/$(view)) $(BUILD)/handoff/$*/
+	@cp constraints/func/$*.sdc $(BUILD)/handoff/$*/constraints/func/
+	@cp constraints/shift/$*.sdc $(BUILD)/handoff/$*/constraints/shift/
+	@cp constraints/shared.sdc constraints/sram.sdc $(BUILD)/handoff/$*/constraints/
+	@echo "handoff: $* in $(BUILD)/handoff/$*"
+
+# The SLVT share check against a bad input: the placed tile with every cell in SLVT
+vt-share-self-test: $(BUILD)/aca_tile/3_2_place.odb
+	@mkdir -p $(BUILD)/self_test
+	@ODB=$< OUT=$(BUILD)/self_test/aca_tile_slvt.odb $(OPENROAD) scripts/slvt_copy.tcl | grep '^slvt_copy'
+	@if ODB=$(BUILD)/self_test/aca_tile_slvt.odb $(OPENROAD) scripts/vt_share.tcl; then \
+	  echo "vt-share-self-test: FAIL, the check passed an all-SLVT tile"; exit 1; \
+	else echo "vt-share-self-test: PASS, the check failed the all-SLVT tile"; fi
+
 # Flat timing of the whole hierarchy on every level's final netlist and parasitics, a session for each mode and corner
 flat_checks := $(foreach mode,func shift,$(foreach corner,SS FF,flat-timing-$(mode)-$(corner)))
-.PHONY: flat-timing flat-timing-self-test $(flat_checks)
+.PHONY: vt-share-self-test flat-timing flat-timing-self-test $(flat_checks)
 
 flat-timing: $(flat_checks)
 
@@ -191,6 +219,21 @@ $(flat_checks): flat-timing-%:
 
 flat-timing-self-test:
 	BUILD=$(BUILD) scripts/flat_timing_self_test.sh
+
+# Scan shift simulation of every chain of every level on the final netlists
+# It has no prerequisite, so that it never starts a back end, and a missing netlist fails it
+SCAN_SHIFT_ARGS ?=
+.PHONY: scan-shift scan-shift-self-test $(foreach level,$(LEVELS),scan-shift-$(level))
+
+scan-shift:
+	python3 scripts/scan_shift.py $(SCAN_SHIFT_ARGS) $(LEVELS)
+
+$(foreach level,$(LEVELS),scan-shift-$(level)): scan-shift-%:
+	python3 scripts/scan_shift.py $(SCAN_SHIFT_ARGS) $*
+
+# Broken copies of the tile netlist, each of which must fail
+scan-shift-self-test:
+	python3 scripts/scan_shift.py $(SCAN_SHIFT_ARGS) --self-test
 
 # Four-state reset check of the RTL in Icarus Verilog, after its self-test
 .PHONY: four-state four-state-tile-gates

@@ -154,10 +154,12 @@ Second review of the plan
      - medium
      - The estimate return gains a retiming register in the top next to its
        pins (return in 11 cycles), and the AXI4-Stream outputs leave from top
-       registers. Both are to be clocked from the branch nearest the
-       ``core_clk`` pin. Port budgets are counted from the mean clock arrival
-       at the port registers, as sign-off measures them.
-     - top-level clock tree and port skew at sign-off (not built yet)
+       registers. Port budgets are counted from the mean clock arrival at the
+       port registers, as sign-off measures them, so the insertion delay drops
+       out of every budget. Sign-off also holds every port register within
+       30 ps of that mean, which an early branch for these registers would
+       break, so they stay on the balanced tree.
+     - top-level slack and clock checks at sign-off
    * - S5
      - The fullest cut of the central channel left out ``u_tile0``'s bus,
        which turned east through it to reach pins on the tile's south edge:

@@ -15,12 +15,12 @@ rest on an abstract or on the typical-only SRAM views.
 Partition outlines
 ------------------
 
-Each partition outline is sized after the first synthesis, so that its
-synthesized cells and its SRAMs fill 51% of the core. The core is the outline
-less 0.54 um on each side. Both partitions are 96.12 um tall (356 rows), so that
-the two rows of the die have equal height, and the width follows from the area.
+Each partition outline is sized so that the synthesized cells and the SRAMs
+of the frozen RTL fill 51% of its core. The core is the outline less 0.54 um on
+each side. Both partitions are 96.12 um tall (356 rows), so that the two rows
+of the die have equal height, and the width follows from the area.
 
-.. list-table:: First synthesis and outlines
+.. list-table:: Synthesis of the frozen RTL and the outlines
    :header-rows: 1
 
    * - Level
@@ -30,43 +30,50 @@ the two rows of the die have equal height, and the width follows from the area.
      - SRAMs
      - SRAM area (um2)
      - Core (um2)
+     - Utilization
      - Outline (um)
    * - ``aca_tile``
-     - 14,251
+     - 14,502
      - 2,294
-     - 1,851.6
+     - 1,866.1
      - 8 fakeregfile_128x64
      - 2,247.0
-     - 8,036.5
+     - 8,037.0
+     - 51.2%
      - 85.644 x 96.12
    * - ``aca_frontend``
-     - 9,773
-     - 2,104
-     - 1,444.4
+     - 12,720
+     - 2,183
+     - 1,733.5
      - 1 fakeregfile_128x64, 2 fakeregfile_64x64
      - 749.1
-     - 4,301.0
-     - 46.332 x 96.12
+     - 4,870.4
+     - 51.0%
+     - 52.326 x 96.12
    * - ``aca_top`` (own logic)
-     - 12,262
-     - 3,728
-     - 1,850.1
+     - 12,460
+     - 3,730
+     - 1,856.9
      - none
      -
      -
      -
+     -
 
-The outlines stay as set from these counts. The front end's later RTL gave
-9,749 cells (2,113 flip-flops, 1,437.3 um2), and the top's 12,455 cells (3,730
-flip-flops, 1,856.9 um2).
+The cell area is synthesis's chip area less its SRAM area, and the SRAM area
+is that of the LEF (8.36 x 33.6 um and 8.36 x 28.0 um). The core of the front
+end is (1,733.5 + 749.1) / 0.51 = 4,867.8 um2, which at a core height of
+95.04 um gives a width of 51.22 um and an outline of 52.326 um on the site
+grid (969 sites). The tile keeps the outline of its first synthesis (14,251
+cells, 1,851.6 um2), which the frozen RTL fills to 51.2%. The front end grew
+from 9,773 cells at its first synthesis to 12,720, because its pipeline
+registers load through enables rather than clock gates and its report output
+holds two entries, so its outline grew from 46.332 um.
 
-The SRAM area is that of the LEF (8.36 x 33.6 um and 8.36 x 28.0 um). The core
-of the tile is (1,851.6 + 2,247.0) / 0.51 = 8,036.5 um2, which at a core height
-of 95.04 um gives a width of 84.56 um and an outline of 85.644 um on the site
-grid. The front end follows in the same way. Scan replacement adds 0.073 um2 a
-flop (SDFHx1 against DFFHQNx1), which is 167 um2 in the tile and 154 um2 in the
-front end, and placement repair adds a few percent more. The outlines are held
-in ``flow/settings/`` and the check script fails a placed partition above 62%.
+Scan replacement adds 0.073 um2 a flop (SDFHx1 against DFFHQNx1), which is
+167 um2 in the tile and 159 um2 in the front end, and placement repair adds a
+few percent more. The outlines are held in ``flow/settings/`` and the check
+script fails a placed partition above 62%.
 
 Row tile
 --------
@@ -137,7 +144,7 @@ in R0, with its pins facing the lookup logic. The pins are placed by interface.
      - ``est_*``, ``cfg_*``, ``sweep_*``, ``rpt_*``,
        ``core_clk``, ``core_rst_n``, ``scan_*``, above the top logic
    * - south
-     - 21 to 45
+     - 21 to 51
      - ``upd_op``, ``upd_length``, ``upd_class``, ``row1_*`` to ``row3_*``
 
 Die and rows
@@ -169,8 +176,8 @@ channel is 9.72 um, so the die follows from the rows.
      - from y = 108.0 um
      - 2.16 + 96.12 + 9.72
    * - notch
-     - 169.668 x 98.28 um
-     - from x = 144.828 um, 1.08 um east of ``u_tile0``
+     - 163.674 x 98.28 um
+     - from x = 150.822 um, 1.08 um east of ``u_tile0``
 
 The margin keeps every row rail inside the die, so that the grid reaches the
 taps and end caps of the outer rows. It lies on the site grid, and in y also on

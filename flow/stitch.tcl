@@ -214,7 +214,11 @@ set core_sinks {}
 for {set chain 0} {$chain < 4} {incr chain} {
   set sink [$block findBTerm scan_out\[$chain\]]
   if {$level eq "aca_top"} {
-    lappend core_sources [$sink getNet]
+    # Rename the link from u_tile3, which keeps feeding the top's own chain after the port leaves it
+    # Under the port's name, the written netlist would join the link to the port and bypass those flops
+    set link [$sink getNet]
+    $link rename "scan_link_$chain"
+    lappend core_sources $link
   } else {
     lappend core_sources [port_net scan_in\[$chain\]]
   }

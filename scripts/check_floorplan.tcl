@@ -100,6 +100,7 @@ set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[regexp {^(FILLER|DECAP)} [$master getName]]} continue
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]

@@ -5,7 +5,7 @@ set limit 0.25
 set counts {L 0 SL 0 R 0}
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
+  if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
   if {[regexp {_ASAP7_75t_(SL|L|R)$} [$master getName] -> flavor]} {
     dict incr counts $flavor
   }
