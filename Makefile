@@ -172,14 +172,25 @@ ci:
 	$(MAKE) --no-print-directory early-synth-aca_frontend early-synth-aca_top
 	@echo "ci: done"
 
-# Every level from a clean checkout to GDS, then its sign-off run
-# The partitions go first, because the top is built on their final views.
+# Every level from a clean checkout to GDS, then its sign-off run and the own checks
+# The partitions go first, because the top is built on their final views. Every check runs, and any
+# failure fails the target at the end.
+own_checks := four-state scan-shift scan-shift-self-test flat-timing flat-timing-self-test vt-share-self-test \
+  $(foreach level,$(LEVELS),check-final-$(level))
+.PHONY: own-checks
+
 signoff:
-	$(MAKE) --no-print-directory final-aca_tile final-aca_frontend
+	$(MAKE) --no-print-directory final-aca_tile final-aca_frontend abstract-aca_tile abstract-aca_frontend
 	$(MAKE) --no-print-directory final-aca_top
-	signoff run signoff/aca_tile.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/aca_tile
-	signoff run signoff/aca_frontend.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/aca_frontend
-	signoff run signoff/aca_top.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/aca_top
+	$(MAKE) --no-print-directory handoff
+	@status=0; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$$level || status=1; \
+	done; \
+	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	exit $$status
+
+own-checks: $(own_checks)
 
 # Hand-off views of a level: GDS, LEF, Liberty at each corner, netlist, parasitics and the constraints of both modes
 handoff_views = 6_final.gds 6_final.v 6_final.spef $(1).lef $(1)_slow.lib $(1)_typical.lib $(1)_fast.lib

@@ -152,7 +152,7 @@ Die and rows
 
 The north row holds ``u_frontend`` behind a 3.24 um strip for the port buffers
 on the west edge, an 8.1 um seam, and ``u_tile0``, mirrored about the x axis
-(MX). The south row holds the top logic at the west end, 40.5 um wide, and
+(MX). The south row holds the top logic at the west end, 56.7 um wide, and
 ``u_tile1`` to ``u_tile3`` with 8.1 um channels between them, ``u_tile3`` at
 the east end below the notch. The rows are 96.12 um tall and the central
 channel is 9.72 um, so the die follows from the rows.
@@ -164,8 +164,8 @@ channel is 9.72 um, so the die follows from the rows.
      - Value
      - Derivation
    * - die width
-     - 314.496 um
-     - 2 x 0.432 + 40.5 + 3 x 85.644 + 2 x 8.1
+     - 330.696 um
+     - 2 x 0.432 + 56.7 + 3 x 85.644 + 2 x 8.1
    * - die height
      - 206.28 um
      - 2 x 2.16 + 2 x 96.12 + 9.72
@@ -176,7 +176,7 @@ channel is 9.72 um, so the die follows from the rows.
      - from y = 108.0 um
      - 2.16 + 96.12 + 9.72
    * - notch
-     - 163.674 x 98.28 um
+     - 179.874 x 98.28 um
      - from x = 150.822 um, 1.08 um east of ``u_tile0``
 
 The margin keeps every row rail inside the die, so that the grid reaches the
@@ -192,9 +192,11 @@ vertices), so the die is the true L: the rows, the pin placer and the power grid
 follow the outline, and no blockage over the notch is needed. The top's pins
 are placed one by one on whole M4 (west edge) and M5 (south edge) tracks,
 because ``place_pins`` stops with a range error when region constraints meet a
-polygon die. The top logic
-has 1,850 um2 of cells on about 3,900 um2 of its own rows at the west end, with
-the channels for repeaters.
+polygon die. The top logic has 1,857 um2 of cells after synthesis and about
+2,330 um2 once scanned, buffered and given its tree, on about 5,400 um2 of its
+own rows at the west end. At 40.5 um wide (3,900 um2), global routing of the
+top overflowed around the export entries' gated clock nets and did not
+converge, so the region was widened to 56.7 um.
 
 Pins and channels
 -----------------

@@ -47,12 +47,22 @@ $(BUILD)/$(1)/5_2_route.odb: $(BUILD)/$(1)/5_2_route.digest
 
 route-$(1): $(BUILD)/$(1)/5_2_route.odb
 
+# Repair what the extracted parasitics still miss in either mode, and route the changes
+$(BUILD)/$(1)/5_3_eco.digest: FORCE | $(BUILD)/$(1)/5_2_route.odb
+	$$(call digest,$(BUILD)/$(1)/5_2_route.odb flow/eco.tcl flow/eco_apply.tcl $(back_end_files) $$(call settings_files,$(1)) $$(call sdc_files,$(1)))
+
+$(BUILD)/$(1)/5_3_eco.odb: $(BUILD)/$(1)/5_3_eco.digest
+	$$(call stage,$(1),5_3_eco_plan,flow/eco.tcl)
+	$$(call stage,$(1),5_3_eco,flow/eco_apply.tcl)
+
+eco-$(1): $(BUILD)/$(1)/5_3_eco.odb
+
 # Final database, DEF, netlist and parasitics, with the routed timing of both modes
-$(BUILD)/$(1)/6_final.digest: FORCE | $(BUILD)/$(1)/5_2_route.odb
-	$$(call digest,$(BUILD)/$(1)/5_2_route.odb $(final_files) $(back_end_files) $$(call settings_files,$(1)) $$(call sdc_files,$(1)))
+$(BUILD)/$(1)/6_final.digest: FORCE | $(BUILD)/$(1)/5_3_eco.odb
+	$$(call digest,$(BUILD)/$(1)/5_3_eco.odb $(final_files) $(back_end_files) $$(call settings_files,$(1)) $$(call sdc_files,$(1)))
 
 $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.v &: $(BUILD)/$(1)/6_final.digest
-	$$(call stage,$(1),6_final,flow/final.tcl)
+	$$(call stage,$(1),6_final,flow/final.tcl,ACA_ROUTED_STAGE=5_3_eco)
 	$$(call stage,$(1),6_report_shift,flow/final_report.tcl,ACA_MODE=shift)
 
 # Stream the GDS from the DEF, the fakeregfiles left empty since they have no layout
@@ -72,7 +82,7 @@ $(BUILD)/$(1)/reports/layout.png: $(BUILD)/$(1)/6_final.gds flow/layout_image.py
 
 final-$(1): $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.gds $(BUILD)/$(1)/reports/layout.png
 
-.PHONY: cts-$(1) route-$(1) final-$(1)
+.PHONY: cts-$(1) route-$(1) eco-$(1) final-$(1)
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call back_end_rules,$(level))))

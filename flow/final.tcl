@@ -1,7 +1,7 @@
 # Final views
 
 source [file join [file dirname [info script]] back_end.tcl]
-load_back_end_stage 5_2_route
+load_back_end_stage [expr {[info exists ::env(ACA_ROUTED_STAGE)] ? $::env(ACA_ROUTED_STAGE) : "5_2_route"}]
 set block [ord::get_db_block]
 
 # Write the database, the DEF and the netlist

@@ -52,11 +52,16 @@ modes = ["func"]
 input_ns = [0.02, 0.65]
 output_ns = [0.0, 0.65]
 
-# Port budgets, scan shift at 100 MHz
+[[timing.port]]
+name = "desc_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+
+# Port budgets, scan shift at 100 MHz, with the functional minimums
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 5.0]
+input_ns = [0.02, 5.0]
 output_ns = [0.0, 5.0]
 
 # Drivers and loads, every mode

@@ -8,7 +8,7 @@ dict set settings aca_top row_height 96.12
 dict set settings aca_top channel 9.72
 dict set settings aca_top seam 8.1
 dict set settings aca_top strip 3.24
-dict set settings aca_top top_logic_width 40.5
+dict set settings aca_top top_logic_width 56.7
 dict set settings aca_top tile_gap 8.1
 dict set settings aca_top descriptor_span 36.0
 dict set settings aca_top max_channel 10.0
@@ -26,4 +26,4 @@ dict set pin_sides aca_top [list \
   desc_* west 108.0 145.0 \
   est_* west 58.0 98.3 \
   epoch_tick notch 145.0 315.0 \
-  * south 0 41.0]
+  * south 0 57.0]
