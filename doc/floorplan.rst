@@ -51,9 +51,9 @@ of the die have equal height, and the width follows from the area.
      - 51.0%
      - 52.326 x 96.12
    * - ``aca_top`` (own logic)
-     - 12,460
+     - 12,311
      - 3,730
-     - 1,856.9
+     - 1,847.0
      - none
      -
      -
@@ -192,7 +192,7 @@ vertices), so the die is the true L: the rows, the pin placer and the power grid
 follow the outline, and no blockage over the notch is needed. The top's pins
 are placed one by one on whole M4 (west edge) and M5 (south edge) tracks,
 because ``place_pins`` stops with a range error when region constraints meet a
-polygon die. The top logic has 1,857 um2 of cells after synthesis and about
+polygon die. The top logic has 1,847 um2 of cells after synthesis and about
 2,330 um2 once scanned, buffered and given its tree, on about 5,400 um2 of its
 own rows at the west end. At 40.5 um wide (3,900 um2), global routing of the
 top overflowed around the export entries' gated clock nets and did not

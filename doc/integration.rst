@@ -52,3 +52,31 @@ specification's Clocks and resets section. Port budgets count from the mean
 clock arrival at the block's port registers, so the chip's clock tree must
 deliver ``core_clk`` to the pipe's registers aligned with that arrival. The
 insertion delay is given by the block's timing model.
+
+Views
+-----
+
+``make handoff`` collects the views of every level under
+``build/handoff/LEVEL/``. Each level is delivered in the same set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``6_final.gds``
+     - layout, the partitions' layouts merged into the top's
+   * - ``LEVEL.lef``
+     - abstract with pins and obstructions
+   * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - timing models, one corner each, written without a driving cell
+   * - ``6_final.v``
+     - netlist without fill, decap and taps
+   * - ``6_final.spef``
+     - parasitics of the platform's extraction rules
+   * - ``constraints/``
+     - the SDCs of the functional and shift modes with the shared derates
+
+The SDCs source ``/opt/signoff/sdc.tcl`` for the port budgets, which count
+from the mean clock arrival at the port registers. Note that the SRAM views
+are typical only, so every figure on a path through an SRAM is an estimate.

@@ -81,10 +81,17 @@ module aca_sweep_buffer
   end
 
   // The front end keeps at most two sweep operations outstanding
+  // The check starts at the first reset, because a gate-level front end drives random operations before it
+`ifndef SYNTHESIS
+  bit reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen) begin
       assert (!(load && full[load_entry]));
     end
   end
+`endif
 
 endmodule
