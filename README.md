@@ -17,64 +17,66 @@ The picture shows the placed top level of run top-4: the front end and
 
 ## Status
 
-Revision A0 has its trial netlist and the first part of its full pass. The
-RTL, the testbench, the models, the constraints and the flow through global
-placement are in place at every level, and signoff's function checks pass.
-The row tile is routed to GDS and has had a whole `signoff run`: 24 checks
-pass, and five items stay open. The front end is in its back end and the top
-level has a clock tree trial only. Nothing is signed off yet.
+Revision A0 is in its first full pass. The RTL is frozen (see below). The row
+tile and the front end are routed to GDS, and every `signoff` check passes on
+both but the figure record, which their runs with `--record` write (see the
+closing paragraph of this section for the latest state). The top level is in
+its back end. Nothing is signed off yet.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
 | Throughput | 1 descriptor per cycle | 1.000 | bench workload | met |
 | Descriptor to estimate return | 13 cycles at most | 11 | bench workload | met |
 | Sweep of all 16,384 buckets | 6,000 cycles | 4,743 | bench workload | met |
-| Core clock, tile, routed, setup at SS | 0.8 ns | WNS -1.7 ps (1 endpoint) | tile-route-2 | open, in signoff/pending |
-| Hold, tile, routed, func at FF | 8 ps uncertainty | clean | tile-route-2 | met |
-| Hold, tile, routed, shift at FF | 8 ps uncertainty | WNS -16.2 ps (45 endpoints) | tile-route-2 | open, in signoff/pending |
-| Core clock, front end, SS | 0.8 ns | WNS +0.8 ps placed; -4.3 ps at global route | frontend-4, frontend-route-1 | estimate: typical SRAM views; not routed |
-| Core clock, top, placed, SS | 0.8 ns | WNS +12.2 ps | top-4 | estimate, as above; on placed partition views |
-| Top clock tree across partition boundaries | 30 ps | tiles within 21 ps (SS) and 10 ps (FF) of the top's registers | top-tree-1 (trial) | front end open |
-| SLVT share per partition | 25% at most | tile 0%, front end 1.4% | tile-5, frontend-4 | met at placement |
-| Static IR drop, partition share | 1% | tile 0.85% | tile-route-2 | met for the tile; estimate (SRAM power as stated) |
+| Core clock, tile, routed, setup at SS | 0.8 ns | WNS +1.6 ps | tile-route-3 | met |
+| Hold, tile, routed, FF | 8 ps uncertainty | +7.9 ps func, +7.4 ps shift | tile-route-3 | met |
+| Core clock, front end, routed, setup at SS | 0.8 ns | WNS +0.1 ps after the swap ECO | frontend-route-2 | met |
+| Hold, front end, routed, FF | 8 ps uncertainty | +7.2 ps func, +8.6 ps shift | frontend-route-2 | met |
+| Core clock, top, setup at SS | 0.8 ns | -2.8 ps at global route | top-route-1 | open, routing |
+| Top clock tree across partition boundaries | 30 ps | partitions' registers within 10 ps (SS) and 25 ps (FF) of the top's | top-route-1 (tree) | to be measured flat |
+| SLVT share per partition | 25% at most | tile 0.6%, front end 2.1% (final databases) | tile-route-3, frontend-route-2 | met |
+| Utilization of the final partitions | | tile 55.6%, front end 61.2% of the core, cells and SRAMs without fill | tile-route-3, frontend-route-2 | reported |
+| Static IR drop, partition share | 1% | passes in both partitions' runs | tile-route-3, frontend-route-2 | met (estimate: SRAM power as stated) |
 | Static IR drop, top share | 2% | not run | | open |
-| DRC and LVS | no marker | tile clean | tile-route-2 | met for the tile |
-| Partition utilization at RTL freeze | 51% | outlines set to 51% of the first synthesis | tile-1, frontend-1 | outlines recorded; RTL freeze not declared |
-| Top channels | 10 um at most | 10 um at most | top-4, floorplan check | met |
-| Cells | about 117,000 planned | 79,208 (4 x 14,251 + 9,749 + 12,455) | tile-1, frontend-3, top-3 (synthesis) | below plan; see below |
-| Coverage | 90% of lines and branches | passes | function | met |
-| Mutants, top-level draw | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | function | met |
-| Mutants, tile draw | 26 of 30, 14 of 20 in control | 23 of 30, 16 of 20 | tile-route-2 | open, in signoff/pending |
+| DRC and LVS | no marker beyond a stock block's | tile and front end pass | tile-route-3, frontend-route-2 | met for the partitions |
+| Partition utilization at RTL freeze | 51% | tile 51.2%, front end 51.0% | synthesis of the frozen RTL | met |
+| Top channels | 10 um at most | 9.72 um and 8.1 um | floorplan check | met |
+| Cells | about 117,000 planned | 83,039 (4 x 14,502 + 12,720 + 12,311) synthesized | synthesis of the frozen RTL | below plan; see below |
+| Coverage | 90% of lines and branches | 100% and 99.1% | bench of commit 0d08daa | met |
+| Mutants, top-level draw | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | bench of commit 0d08daa | met |
+| Mutants, tile draw | 26 of 30, 14 of 20 in control | 30 of 30, 16 of 20 | tile-route-3 | met |
+| Four-state reset check | no control output unknown after reset | none at any level | `make four-state` at commit 0aa7534 | met |
+| Scan shift simulation | every chain flushes | tile 4 chains (574, 574, 574, 572), front end 4 chains (546, 546, 546, 545) | `make scan-shift` on the final netlists | top open |
+| Flat timing across the levels | setup at SS, hold at FF, both modes | not run | | open |
 
-Bench, coverage and mutant figures of the top come from `make function` at
-commit c796919, and the bench passes at every later commit. The tile's routed
-figures come from run tile-route-2 (RTL of commit 9372763, constraints of
-commit 05e0f58). The placement figures come from the runs named in
-`runs/runs.csv`: tile-5 at commit 9372763, frontend-4 and top-4 at commit
-c347014. Run records are in `runs/`.
+The tile's and the front end's figures come from their runs tile-route-3 and
+frontend-route-2 at commit fb2447c. Run records are in `runs/`.
 
 `BUCKETS_PER_WORD` is 8, the largest accepted value, because the first
 synthesis came to 79,208 cells in all, below the planned 117,000, and the
-parameter can only lower it. The counts per level are in `runs/runs.csv` and
-`doc/floorplan.rst`.
+parameter can only lower it.
+
+### RTL freeze
+
+The RTL is frozen at commit fb2447c. The last changes came from failing
+checks: resets on five flag and sideband registers (the four-state check) and
+the sweep buffer's simulation assertion (the front end's gate-level
+simulation). Later RTL changes need a reason from a report, a review or a
+failing test. The outlines are sized so that the frozen RTL's synthesized
+cells and SRAMs fill 51% of each partition's core (`doc/floorplan.rst`).
+
+| Level | Outline (um) | Area (um2) |
+|---|---|---|
+| `aca_tile` | 85.644 x 96.12 | 8,232.1 |
+| `aca_frontend` | 52.326 x 96.12 | 5,029.6 |
+| `aca_top` | 330.696 x 206.28, less a 179.874 x 98.28 notch | 50,538.0 |
 
 Open items:
 
-- The tile's five open sign-off items are listed in `signoff/pending`: 1.7 ps
-  of setup on the same-word loop, shift-mode hold at input-port registers, the
-  scan-output drivers (fixed in the flow, not yet rebuilt), the tile's own
-  mutant draw, and the figure record.
-- The front end reached global routing with no overflow (setup -4.3 ps at
-  SS, hold clean, run frontend-route-1) after three fixes found by its clock
-  tree (runs frontend-tree-1 and -2); its detailed routing was not finished and
-  it has had no sign-off run yet.
-- The top level has a trial clock tree (top-tree-1) and is not routed, so no
-  top-level slack, IR-drop, DRC or LVS figure exists. The estimate-return and
-  AXI4-Stream registers are not yet on an early clock branch (design review
-  S4).
-- Not written yet: the flat timing across the levels, the scan shift
-  simulation through every chain, the four-state Icarus simulation, and RTL
-  freeze with the outlines in the limits.
+- The top level is being routed (run top-route-1); its sign-off run, the
+  flat timing and the top's scan shift simulation follow.
+- The sign-off runs that write the figure record (`--record`) of the tile and
+  the front end.
 
 ## Using the repository
 
@@ -93,8 +95,11 @@ Verilator, KLayout and, for `make model`, rumur.
 | `make model` | the Murphi models of the bank pipeline and the flag table |
 | `make trace` | the reference model's trace for the bench's vectors run |
 | `make images` | the layout pictures in `runs/` |
-| `make signoff` | every level to GDS, partitions first, then each level's `signoff run` |
-| `make cts-LEVEL`, `route-LEVEL`, `final-LEVEL` | the back-end stages of a level |
+| `make signoff` | every level to GDS, partitions first, the hand-off views, each level's `signoff run` and every own check |
+| `make cts-LEVEL`, `route-LEVEL`, `eco-LEVEL`, `final-LEVEL` | the back-end stages of a level |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of every level in `build/handoff/` |
+| `make four-state`, `make scan-shift`, `make flat-timing` | the own checks: four-state reset simulation, scan shift through every chain, flat timing of the hierarchy |
+| `make check-final-LEVEL` | the floorplan, utilization and SLVT checks on the final database |
 
 Each stage keeps a digest of its inputs, so it runs again only when their
 content changes. `build/` holds every result and can be removed at any time.
