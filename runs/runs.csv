@@ -31,3 +31,13 @@ top-tree-1b,aca_top,cts,9.6,0.0,-23.7,,,40286,
 tile-route-2,aca_tile,route,-1.70,-1.70,-16.38,0,0,4427,15439
 frontend-route-1,aca_frontend,cts,0.7,0.0,12.0,,,,
 frontend-route-1,aca_frontend,grt,-4.3,-14.6,7.7,0,,,
+tile-route-3,aca_tile,cts,3.1,0.0,12.0,,,,
+tile-route-3,aca_tile,final,1.6,0.0,7.4,0,0,4426,15464
+frontend-route-2,aca_frontend,cts,-13.9,-21.6,12.0,,,,
+frontend-route-2,aca_frontend,grt,-15.0,-27.0,10.8,0,,,
+frontend-route-2,aca_frontend,route,-10.7,-24.3,7.2,0,0,,
+frontend-route-2,aca_frontend,final,0.1,0.0,7.2,0,0,2953,15319
+top-route-trial,aca_top,grt,,,,not converged,,,
+top-route-1,aca_top,place,23.9,0.0,,,,40208,
+top-route-1,aca_top,cts,9.1,0.0,11.8,,,,
+top-route-1,aca_top,grt,-2.8,-2.8,12.0,0,,40608,

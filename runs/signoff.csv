@@ -1,0 +1,31 @@
+name,figure,value
+aca_frontend,bench_descriptors_per_cycle,1
+aca_frontend,bench_return_latency_cycles,11
+aca_frontend,bench_sweep_cycles,4743
+aca_frontend,cell_area_um2,2204.2
+aca_frontend,core_area_um2,4870.42
+aca_frontend,die_area_um2,5029.58
+aca_frontend,excepted_endpoints,0
+aca_frontend,exceptions,4
+aca_frontend,hold_slack_ns,0.007191
+aca_frontend,period_ns,0.8
+aca_frontend,power_mw,37.6984
+aca_frontend,setup_slack_ns,0.000277
+aca_frontend,synth_cells,12717
+aca_frontend,timed_endpoints,10024
+aca_frontend,wire_length_um,92738.3
+aca_tile,bench_descriptors_per_cycle,1
+aca_tile,bench_return_latency_cycles,11
+aca_tile,bench_sweep_cycles,4743
+aca_tile,cell_area_um2,2178.35
+aca_tile,core_area_um2,8036.96
+aca_tile,die_area_um2,8232.1
+aca_tile,excepted_endpoints,0
+aca_tile,exceptions,4
+aca_tile,hold_slack_ns,0.007661
+aca_tile,period_ns,0.8
+aca_tile,power_mw,83.5029
+aca_tile,setup_slack_ns,0.001565
+aca_tile,synth_cells,14494
+aca_tile,timed_endpoints,10584
+aca_tile,wire_length_um,118341
