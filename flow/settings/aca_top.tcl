@@ -15,7 +15,7 @@ dict set settings aca_top max_channel 10.0
 
 # Row halo around the partitions, placement density, and the share of the free core that the own cells may fill
 dict set settings aca_top halo 1.08
-dict set settings aca_top density 0.60
+dict set settings aca_top density 0.45
 dict set settings aca_top max_free_utilization 0.60
 
 # Instances held to their orientation
