@@ -38,3 +38,8 @@ input minimum. Both were fixed and the final views written again.
 
 The scan shift simulation passes on the final netlist: four chains of 574,
 574, 574 and 572 flops, each pattern out after exactly its traced length.
+
+The last sign-off run, on the frozen RTL of commit fb2447c and after the
+figure record was written, gives ``SIGNOFF PASS aca_tile: 28 passed``, with
+setup +1.6 ps, hold +7.7 ps, 83.5 mW on the workload (an estimate, as the
+SRAM power is the stated one) and 14,494 synthesized cells.

@@ -11,17 +11,19 @@ with 35 SRAM macros.
 
 ![Placed top level](runs/aca_top.png)
 
-The picture shows the placed top level of run top-4: the front end and
-`u_tile0` in the north row, the top's own logic under the front end, and
-`u_tile1` to `u_tile3` in the south row; the north-east quarter is cut out.
+The picture shows the placed top level of run top-route-2: the front end and
+`u_tile0` in the north row, the top's own logic at the west end of the south
+row, and `u_tile1` to `u_tile3` east of it; the north-east quarter is cut out.
 
 ## Status
 
-Revision A0 is in its first full pass. The RTL is frozen (see below). The row
-tile and the front end are routed to GDS, and every `signoff` check passes on
-both but the figure record, which their runs with `--record` write (see the
-closing paragraph of this section for the latest state). The top level is in
-its back end. Nothing is signed off yet.
+Revision A0 is in its first full pass, and its RTL is frozen (see below). The
+row tile and the front end are signed off: the `signoff run` of each gives
+`SIGNOFF PASS` (runs tile-route-3 and frontend-route-2, 28 and 27 checks). The
+top level is placed, has its
+clock tree and is globally routed, and its detailed routing is under way
+(run top-route-2), so the top has no sign-off run, flat timing or scan shift
+figure yet. The design is not signed off.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -32,8 +34,8 @@ its back end. Nothing is signed off yet.
 | Hold, tile, routed, FF | 8 ps uncertainty | +7.9 ps func, +7.4 ps shift | tile-route-3 | met |
 | Core clock, front end, routed, setup at SS | 0.8 ns | WNS +0.1 ps after the swap ECO | frontend-route-2 | met |
 | Hold, front end, routed, FF | 8 ps uncertainty | +7.2 ps func, +8.6 ps shift | frontend-route-2 | met |
-| Core clock, top, setup at SS | 0.8 ns | -2.8 ps at global route | top-route-1 | open, routing |
-| Top clock tree across partition boundaries | 30 ps | partitions' registers within 10 ps (SS) and 25 ps (FF) of the top's | top-route-1 (tree) | to be measured flat |
+| Core clock, top, setup at SS | 0.8 ns | -2.8 ps at global route (one endpoint) | top-route-1 | open, detailed routing in top-route-2 |
+| Top clock tree across partition boundaries | 30 ps | partitions' registers within 10 ps (SS) and 25 ps (FF) of the top's, from the views | top-route-1 (tree) | open until the flat timing runs |
 | SLVT share per partition | 25% at most | tile 0.6%, front end 2.1% (final databases) | tile-route-3, frontend-route-2 | met |
 | Utilization of the final partitions | | tile 55.6%, front end 61.2% of the core, cells and SRAMs without fill | tile-route-3, frontend-route-2 | reported |
 | Static IR drop, partition share | 1% | passes in both partitions' runs | tile-route-3, frontend-route-2 | met (estimate: SRAM power as stated) |
@@ -45,12 +47,15 @@ its back end. Nothing is signed off yet.
 | Coverage | 90% of lines and branches | 100% and 99.1% | bench of commit 0d08daa | met |
 | Mutants, top-level draw | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | bench of commit 0d08daa | met |
 | Mutants, tile draw | 26 of 30, 14 of 20 in control | 30 of 30, 16 of 20 | tile-route-3 | met |
-| Four-state reset check | no control output unknown after reset | none at any level | `make four-state` at commit 0aa7534 | met |
-| Scan shift simulation | every chain flushes | tile 4 chains (574, 574, 574, 572), front end 4 chains (546, 546, 546, 545) | `make scan-shift` on the final netlists | top open |
-| Flat timing across the levels | setup at SS, hold at FF, both modes | not run | | open |
+| Sign-off of the partitions | `SIGNOFF PASS` | tile and front end pass | tile-route-3, frontend-route-2 | met |
+| Four-state reset check | no control output unknown after reset | none at any level; self-test fails as it should | `make four-state` at commit dbc241a | met |
+| Scan shift simulation | every chain flushes | tile 4 chains (574, 574, 574, 572), front end 4 chains (546, 546, 546, 545); self-test catches all three broken copies | `make scan-shift` on the final netlists | top open |
+| Flat timing across the levels | setup at SS, hold at FF, both modes | not run, the top has no final netlist | | open |
 
 The tile's and the front end's figures come from their runs tile-route-3 and
-frontend-route-2 at commit fb2447c. Run records are in `runs/`.
+frontend-route-2 at commit fb2447c, and their sign-off figures are recorded in
+`runs/signoff.csv`. The top's come from top-route-1 at commit b05de85. Run
+records are in `runs/`.
 
 `BUCKETS_PER_WORD` is 8, the largest accepted value, because the first
 synthesis came to 79,208 cells in all, below the planned 117,000, and the
@@ -73,10 +78,19 @@ cells and SRAMs fill 51% of each partition's core (`doc/floorplan.rst`).
 
 Open items:
 
-- The top level is being routed (run top-route-1); its sign-off run, the
-  flat timing and the top's scan shift simulation follow.
-- The sign-off runs that write the figure record (`--record`) of the tile and
-  the front end.
+- The top level: detailed routing of top-route-1 stood at 641 violations
+  after three passes of over 30 minutes each and was stopped. The placement
+  density of the top was lowered from 0.60 to 0.45 (commit a15469f) and
+  top-route-2 is routing. The top's ECO, GDS, sign-off run (with the top's
+  IR drop against 2%), flat timing and scan shift simulation follow it.
+- The top's global route missed setup by 2.8 ps on one endpoint
+  (`desc_key[72]` into the front end); the ECO stage is expected to take it.
+- The swap ECO repairs setup only. A hold miss after routing would have to
+  come back to the flow's margins.
+- Flat timing: the script and its self-test are written but have not run on
+  final netlists of all three levels.
+- Sign-off of the front end rests on typical-only SRAM views and the stated
+  SRAM power, so its slack, power and IR-drop figures are estimates.
 
 ## Using the repository
 
