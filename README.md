@@ -34,7 +34,7 @@ figure yet. The design is not signed off.
 | Hold, tile, routed, FF | 8 ps uncertainty | +7.9 ps func, +7.4 ps shift | tile-route-3 | met |
 | Core clock, front end, routed, setup at SS | 0.8 ns | WNS +0.1 ps after the swap ECO | frontend-route-2 | met |
 | Hold, front end, routed, FF | 8 ps uncertainty | +7.2 ps func, +8.6 ps shift | frontend-route-2 | met |
-| Core clock, top, setup at SS | 0.8 ns | -2.8 ps at global route (one endpoint) | top-route-1 | open, detailed routing in top-route-2 |
+| Core clock, top, setup at SS | 0.8 ns | +7.2 ps at global route (hold +2.8 ps at FF) | top-route-2 | open, not yet detail-routed |
 | Top clock tree across partition boundaries | 30 ps | partitions' registers within 10 ps (SS) and 25 ps (FF) of the top's, from the views | top-route-1 (tree) | open until the flat timing runs |
 | SLVT share per partition | 25% at most | tile 0.6%, front end 2.1% (final databases) | tile-route-3, frontend-route-2 | met |
 | Utilization of the final partitions | | tile 55.6%, front end 61.2% of the core, cells and SRAMs without fill | tile-route-3, frontend-route-2 | reported |
@@ -54,7 +54,7 @@ figure yet. The design is not signed off.
 
 The tile's and the front end's figures come from their runs tile-route-3 and
 frontend-route-2 at commit fb2447c, and their sign-off figures are recorded in
-`runs/signoff.csv`. The top's come from top-route-1 at commit b05de85. Run
+`runs/signoff.csv`. The top's come from top-route-1 at commit b05de85 and top-route-2 at commit a15469f. Run
 records are in `runs/`.
 
 `BUCKETS_PER_WORD` is 8, the largest accepted value, because the first
@@ -83,8 +83,9 @@ Open items:
   density of the top was lowered from 0.60 to 0.45 (commit a15469f) and
   top-route-2 is routing. The top's ECO, GDS, sign-off run (with the top's
   IR drop against 2%), flat timing and scan shift simulation follow it.
-- The top's global route missed setup by 2.8 ps on one endpoint
-  (`desc_key[72]` into the front end); the ECO stage is expected to take it.
+- At the top's global route (top-route-2) setup has +7.2 ps and hold +2.8 ps,
+  which leaves little hold margin for the flat timing, where a partition's
+  own hold reads a few picoseconds worse than alone.
 - The swap ECO repairs setup only. A hold miss after routing would have to
   come back to the flow's margins.
 - Flat timing: the script and its self-test are written but have not run on
