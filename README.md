@@ -44,8 +44,8 @@ figure yet. The design is not signed off.
 | Partition utilization at RTL freeze | 51% | tile 51.2%, front end 51.0% | synthesis of the frozen RTL | met |
 | Top channels | 10 um at most | 9.72 um and 8.1 um | floorplan check | met |
 | Cells | about 117,000 planned | 83,039 (4 x 14,502 + 12,720 + 12,311) synthesized | synthesis of the frozen RTL | below plan; see below |
-| Coverage | 90% of lines and branches | 100% and 99.1% | bench of commit 0d08daa | met |
-| Mutants, top-level draw | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | bench of commit 0d08daa | met |
+| Coverage | 90% of lines and branches | 100% of 758 lines, 98.8% of 321 branches | `make function` at commit f1e0fd5 | met |
+| Mutants, top-level draw | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | `make function` at commit f1e0fd5 | met, two survivors listed below |
 | Mutants, tile draw | 26 of 30, 14 of 20 in control | 30 of 30, 16 of 20 | tile-route-3 | met |
 | Sign-off of the partitions | `SIGNOFF PASS` | tile and front end pass | tile-route-3, frontend-route-2 | met |
 | Four-state reset check | no control output unknown after reset | none at any level; self-test fails as it should | `make four-state` at commit dbc241a | met |
@@ -90,8 +90,13 @@ Open items:
   come back to the flow's margins.
 - Flat timing: the script and its self-test are written but have not run on
   final netlists of all three levels.
-- Sign-off of the front end rests on typical-only SRAM views and the stated
-  SRAM power, so its slack, power and IR-drop figures are estimates.
+- Two mutants of the top-level draw survive: the front end's `clear_count[5]`
+  inverted (aca_frontend.sv line 82), which no run yet tells apart, and
+  `desc_accepted` stuck at 1 as the load enable of `upd_random`, which only
+  changes that register in slots where it carries no meaning, so no port can
+  show it.
+- Sign-off of both partitions rests on typical-only SRAM views and the stated
+  SRAM power, so their slack, power and IR-drop figures are estimates.
 
 ## Using the repository
 
