@@ -27,5 +27,8 @@ end of the central channel (``runs/aca_top.png``).
      - +2.8
 
 Global routing ended with no overflow (17.4% of the derated resources used,
-M3 the fullest at 26.0%). Detailed routing was started and had not finished
-when these figures were written, so the top has no routed figure yet.
+M3 the fullest at 26.0%). Detailed routing then left 6,526 violations after
+its first pass of 26 minutes, as many as top-route-1 (6,463), so the spread of
+the cells did not change the router's work, and the cause is still to be
+found from the markers of a later pass. The run had not finished when these
+figures were written, so the top has no routed figure yet.

@@ -80,8 +80,9 @@ Open items:
 
 - The top level: detailed routing of top-route-1 stood at 641 violations
   after three passes of over 30 minutes each and was stopped. The placement
-  density of the top was lowered from 0.60 to 0.45 (commit a15469f) and
-  top-route-2 is routing. The top's ECO, GDS, sign-off run (with the top's
+  density of the top was lowered from 0.60 to 0.45 (commit a15469f), but the
+  first pass of top-route-2 left as many violations (6,526 against 6,463),
+  so the cause of the slow passes is not yet known. The top's ECO, GDS, sign-off run (with the top's
   IR drop against 2%), flat timing and scan shift simulation follow it.
 - At the top's global route (top-route-2) setup has +7.2 ps and hold +2.8 ps,
   which leaves little hold margin for the flat timing, where a partition's
