@@ -20,10 +20,12 @@ row, and `u_tile1` to `u_tile3` east of it; the north-east quarter is cut out.
 Revision A0 is in its first full pass, and its RTL is frozen (see below). The
 row tile and the front end are signed off: the `signoff run` of each gives
 `SIGNOFF PASS` (runs tile-route-3 and frontend-route-2, 28 and 27 checks). The
-top level is placed, has its
-clock tree and is globally routed, and its detailed routing is under way
-(run top-route-2), so the top has no sign-off run, flat timing or scan shift
-figure yet. The design is not signed off.
+top level is placed, has its clock tree and is globally routed, but its
+detailed routing has not finished (run top-route-2), so the top has no
+sign-off run, flat timing or scan shift figure yet. The design is not signed
+off. Continuous integration (`bash .ci/run`) passes in a fresh clone at commit
+2085b9c. The SDCs set no slew limit on clock paths, so the clock-pin slew is
+judged by the sign-off's own clock check alone.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -54,8 +56,8 @@ figure yet. The design is not signed off.
 
 The tile's and the front end's figures come from their runs tile-route-3 and
 frontend-route-2 at commit fb2447c, and their sign-off figures are recorded in
-`runs/signoff.csv`. The top's come from top-route-1 at commit b05de85 and top-route-2 at commit a15469f. Run
-records are in `runs/`.
+`runs/signoff.csv`. The top's come from top-route-1 at commit b05de85 and
+top-route-2 at commit a15469f. Run records are in `runs/`.
 
 `BUCKETS_PER_WORD` is 8, the largest accepted value, because the first
 synthesis came to 79,208 cells in all, below the planned 117,000, and the
@@ -82,15 +84,17 @@ Open items:
   after three passes of over 30 minutes each and was stopped. The placement
   density of the top was lowered from 0.60 to 0.45 (commit a15469f), but the
   first pass of top-route-2 left as many violations (6,526 against 6,463),
-  so the cause of the slow passes is not yet known. The top's ECO, GDS, sign-off run (with the top's
-  IR drop against 2%), flat timing and scan shift simulation follow it.
+  so the cause of the slow passes is not yet known. The top's ECO, GDS,
+  sign-off run (with the top's IR drop against 2%), flat timing and scan shift
+  simulation follow it.
 - At the top's global route (top-route-2) setup has +7.2 ps and hold +2.8 ps,
   which leaves little hold margin for the flat timing, where a partition's
   own hold reads a few picoseconds worse than alone.
 - The swap ECO repairs setup only. A hold miss after routing would have to
   come back to the flow's margins.
-- Flat timing: the script and its self-test are written but have not run on
-  final netlists of all three levels.
+- Flat timing: the script and its self-test are written, but neither has run
+  on final netlists of all three levels. Only the script's mechanics were run,
+  on placed netlists without parasitics.
 - Two mutants of the top-level draw survive: the front end's `clear_count[5]`
   inverted (aca_frontend.sv line 82), which no run yet tells apart, and
   `desc_accepted` stuck at 1 as the load enable of `upd_random`, which only
