@@ -213,6 +213,7 @@ module aca_tb;
   bit     checks_on = 1'b0;
   bit     probe = 1'b0;
   longint probe_release = 0;
+  localparam key_t PROBE_KEY = 104'h9E_3779_B97F_4A7C_15F3_9CC0_605D;
   int     clear_latency = -1;
   bit     expect_cut = 1'b0;
   bit     cut_active = 1'b0;
@@ -612,7 +613,14 @@ module aca_tb;
       end
       busy = (s.kind == 2);
     end else if (probe) begin
-      busy = 1'b1;
+      // Offer one flow of 16,383-byte packets on every edge. Its byte word rescales on the second update, so the
+      // later returns depend on the random words and show a sequence number that did not start at 0 with the first
+      // descriptor acted on.
+      desc_valid = 1'b1;
+      desc_key = PROBE_KEY;
+      desc_length = 14'd16383;
+      desc_class = PROBE_KEY[3:0];
+      return;
     end else begin
       case (traffic_mode)
         TRAFFIC_BUSY: busy = 1'b1;
@@ -793,7 +801,7 @@ module aca_tb;
     // Estimate returns
     if (probe && est_valid === 1'b1) probe_resolve();
     if (checks_on && !scan_shifting) begin
-      if (est_valid === 1'b1 && first_return_cycle < 0) first_return_cycle = cycle;
+      if (est_valid === 1'b1 && first_desc_cycle >= 0 && first_return_cycle < 0) first_return_cycle = cycle;
       if (window_start >= 0 && est_valid === 1'b1 && cycle >= window_start + 11 && cycle < window_start + 11 + window_length)
         window_returns++;
       if (return_queue.size() > 0 && return_queue[0].due == cycle) begin
@@ -998,6 +1006,12 @@ module aca_tb;
     wait_cycles(core_reset_min_cycles() + 8);
     @(negedge apb_pclk);
     apb_presetn = 1'b1;
+    core_release_probe();
+    traffic_stop_and_drain();
+
+    // Reset the core again, so that the run starts on an empty array
+    core_reset_assert();
+    wait_cycles(core_reset_min_cycles());
     core_release();
     wait_clear();
   endtask
@@ -2181,10 +2195,10 @@ module aca_tb;
       end
       begin
         wait_cycles(core_reset_min_cycles());
-        core_release();
+        core_release_probe();
       end
     join
-    wait_clear();
+    traffic_stop_and_drain();
     build_pool(400);
     program_random(estimate_of(150000), estimate_of(150));
 
@@ -2300,8 +2314,8 @@ module aca_tb;
     core_reset_assert();
     set_traffic(TRAFFIC_OFF);
     wait_cycles(core_reset_min_cycles());
-    core_release();
-    wait_clear();
+    core_release_probe();
+    traffic_stop_and_drain();
     expect_cut = 1'b0;
     reg_expect_model(REG_EPOCH_COUNT, "EPOCH_COUNT after the core reset");
     program_random(19'h7FFFF, 19'h7FFFF);
