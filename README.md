@@ -95,11 +95,17 @@ Open items:
 - Flat timing: the script and its self-test are written, but neither has run
   on final netlists of all three levels. Only the script's mechanics were run,
   on placed netlists without parasitics.
-- Two mutants of the top-level draw survive: the front end's `clear_count[5]`
-  inverted (aca_frontend.sv line 82), which no run yet tells apart, and
-  `desc_accepted` stuck at 1 as the load enable of `upd_random`, which only
-  changes that register in slots where it carries no meaning, so no port can
-  show it.
+- Two mutants of the top-level draw survive, and by analysis neither can
+  change any port. With the front end's `clear_count[5]` inverted
+  (aca_frontend.sv line 82) the counter reads k XOR 32 on even cycles and k on
+  odd ones, so it first reads the last clear cycle on the same edge as the real
+  counter, and the bench's start-up check (first descriptor acted on at edge
+  133, now run at the start of every run) passes on it. `desc_accepted` stuck
+  at 1 as the load enable of `upd_random` changes that field only in slots
+  that carry no update, and a tile's word update uses neither the increment
+  nor the rounding bits in those slots. signoff's own equivalence proof of
+  survivors was not run on this design (its report: "the design is too
+  large"), so both stay listed as survivors.
 - Sign-off of both partitions rests on typical-only SRAM views and the stated
   SRAM power, so their slack, power and IR-drop figures are estimates.
 
