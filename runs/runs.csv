@@ -45,3 +45,4 @@ top-route-1,aca_top,route,,,,0,641 after 3 passes (stopped),,
 top-route-2,aca_top,place,19.1,0.0,,,,,
 top-route-2,aca_top,cts,11.3,0.0,11.8,,,,
 top-route-2,aca_top,grt,7.2,0.0,2.8,0,,,
+top-route-2,aca_top,route,,,,0,0,40728,
