@@ -9,23 +9,28 @@ in ASAP7 for a 1.25 GHz core clock as a top level (`aca_top`) with a front-end
 partition (`aca_frontend`) and a row tile (`aca_tile`) placed four times,
 with 35 SRAM macros.
 
-![Placed top level](runs/aca_top.png)
+![Routed top level](runs/aca_top.png)
 
-The picture shows the placed top level of run top-route-2: the front end and
-`u_tile0` in the north row, the top's own logic at the west end of the south
-row, and `u_tile1` to `u_tile3` east of it; the north-east quarter is cut out.
+The picture shows the top level's own wiring after routing (run top-route-2):
+the front end and `u_tile0` in the north row, the top's logic at the west end
+of the south row with `u_tile1` to `u_tile3` east of it, the row buses in the
+central channel and in the channels between the tiles; the north-east quarter
+is cut out. `runs/aca_top_routed.png` shows the whole GDS.
 
 ## Status
 
-Revision A0 is in its first full pass, and its RTL is frozen (see below). The
-row tile and the front end are signed off: the `signoff run` of each gives
-`SIGNOFF PASS` (runs tile-route-3 and frontend-route-2, 28 and 27 checks). The
-top level is placed, has its clock tree and is globally routed, but its
-detailed routing has not finished (run top-route-2), so the top has no
-sign-off run, flat timing or scan shift figure yet. The design is not signed
-off. Continuous integration (`bash .ci/run`) passes in a fresh clone at commit
-2085b9c. The SDCs set no slew limit on clock paths, so the clock-pin slew is
-judged by the sign-off's own clock check alone.
+Revision A0 has been through its first full pass, and its RTL is frozen (see
+below). The row tile and the front end are signed off: the `signoff run` of
+each gives `SIGNOFF PASS` (runs tile-route-3 and frontend-route-2, 28 and 27
+checks). The top level is routed to GDS with no violation and its whole
+`signoff run` was made (run top-route-2 at commit 5dfabc5): it fails on
+one hold path, one removal check in shift mode, the port-register skew of the
+epoch tick register, the static IR drop and the V6 spacing of the top grid's
+vias, so the design is not signed off.
+The open items are listed below and in `signoff/pending`. Continuous
+integration (`bash .ci/run`) passes in a fresh clone at commit 2085b9c. The
+SDCs set no slew limit on clock paths, so the clock-pin slew is judged by the
+sign-off's own clock check alone.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -36,28 +41,31 @@ judged by the sign-off's own clock check alone.
 | Hold, tile, routed, FF | 8 ps uncertainty | +7.9 ps func, +7.4 ps shift | tile-route-3 | met |
 | Core clock, front end, routed, setup at SS | 0.8 ns | WNS +0.1 ps after the swap ECO | frontend-route-2 | met |
 | Hold, front end, routed, FF | 8 ps uncertainty | +7.2 ps func, +8.6 ps shift | frontend-route-2 | met |
-| Core clock, top, setup at SS | 0.8 ns | +7.2 ps at global route (hold +2.8 ps at FF) | top-route-2 | open, not yet detail-routed |
-| Top clock tree across partition boundaries | 30 ps | partitions' registers within 10 ps (SS) and 25 ps (FF) of the top's, from the views | top-route-1 (tree) | open until the flat timing runs |
+| Core clock, top, routed, setup at SS | 0.8 ns | WNS +12.4 ps after the swap ECO; flat +0.5 ps | top-route-2 | met |
+| Hold, top, routed, FF | 8 ps uncertainty | -7.8 ps func and shift (1 scan link); flat -7.8 ps func, -3.9 ps shift | top-route-2 | open |
+| Port-register skew at the top | 40 ps from the mean | 58.6 ps at the epoch tick register | top-route-2 | open |
+| Top clock tree across partition boundaries | 30 ps | port registers of each boundary within 39 to 86 ps (flat, SS) | top-route-2 | open |
 | SLVT share per partition | 25% at most | tile 0.6%, front end 2.1% (final databases) | tile-route-3, frontend-route-2 | met |
 | Utilization of the final partitions | | tile 55.6%, front end 61.2% of the core, cells and SRAMs without fill | tile-route-3, frontend-route-2 | reported |
 | Static IR drop, partition share | 1% | passes in both partitions' runs | tile-route-3, frontend-route-2 | met (estimate: SRAM power as stated) |
-| Static IR drop, top share | 2% | not run | | open |
-| DRC and LVS | no marker beyond a stock block's | tile and front end pass | tile-route-3, frontend-route-2 | met for the partitions |
+| Static IR drop, top share | 2% | 5.87% VDD, 5.50% VSS (each partition drawn at one node) | top-route-2 | open |
+| DRC and LVS | no marker beyond a stock block's | tile and front end pass; top 17,483 V6 spacing markers in its grid's via arrays (the other judged rules pass), LVS passes | tile-route-3, frontend-route-2, top-route-2 | open at the top |
 | Partition utilization at RTL freeze | 51% | tile 51.2%, front end 51.0% | synthesis of the frozen RTL | met |
 | Top channels | 10 um at most | 9.72 um and 8.1 um | floorplan check | met |
 | Cells | about 117,000 planned | 83,039 (4 x 14,502 + 12,720 + 12,311) synthesized | synthesis of the frozen RTL | below plan; see below |
 | Coverage | 90% of lines and branches | 100% of 758 lines, 98.8% of 321 branches | `make function` at commit f1e0fd5 | met |
 | Mutants, top-level draw | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | `make function` at commit f1e0fd5 | met, two survivors listed below |
 | Mutants, tile draw | 26 of 30, 14 of 20 in control | 30 of 30, 16 of 20 | tile-route-3 | met |
-| Sign-off of the partitions | `SIGNOFF PASS` | tile and front end pass | tile-route-3, frontend-route-2 | met |
+| Sign-off | `SIGNOFF PASS` at every level | tile and front end pass; the top fails on slack, clocks, ir and drc (25 checks pass) | tile-route-3, frontend-route-2, top-route-2 | open at the top |
 | Four-state reset check | no control output unknown after reset | none at any level; self-test fails as it should | `make four-state` at commit dbc241a | met |
-| Scan shift simulation | every chain flushes | tile 4 chains (574, 574, 574, 572), front end 4 chains (546, 546, 546, 545); self-test catches all three broken copies | `make scan-shift` on the final netlists | top open |
-| Flat timing across the levels | setup at SS, hold at FF, both modes | not run, the top has no final netlist | | open |
+| Scan shift simulation | every chain flushes | tile 4 chains (574, 574, 574, 572), front end 4 chains (546, 546, 546, 545), top 5 chains (3,753, 3,753, 3,753, 3,742, 82 with the partitions' flops); self-test catches all three broken copies | `make scan-shift` on the final netlists of top-route-2 | met |
+| Flat timing across the levels | setup at SS, hold at FF, both modes | setup met (func +0.5 ps, shift +4,263 ps); hold -7.8 ps func, -3.9 ps shift at FF; self-test catches the scaled parasitics | `make flat-timing` on the final netlists of top-route-2 | open |
 
 The tile's and the front end's figures come from their runs tile-route-3 and
 frontend-route-2 at commit fb2447c, and their sign-off figures are recorded in
-`runs/signoff.csv`. The top's come from top-route-1 at commit b05de85 and
-top-route-2 at commit a15469f. Run records are in `runs/`.
+`runs/signoff.csv`. The top's come from run top-route-2, placed and routed at commit a15469f,
+with its ECO, final database, flat timing, scan shift and sign-off run at
+commit 5dfabc5. Run records are in `runs/`.
 
 `BUCKETS_PER_WORD` is 8, the largest accepted value, because the first
 synthesis came to 79,208 cells in all, below the planned 117,000, and the
@@ -80,21 +88,39 @@ cells and SRAMs fill 51% of each partition's core (`doc/floorplan.rst`).
 
 Open items:
 
-- The top level: detailed routing of top-route-1 stood at 641 violations
-  after three passes of over 30 minutes each and was stopped. The placement
-  density of the top was lowered from 0.60 to 0.45 (commit a15469f), but the
-  first pass of top-route-2 left as many violations (6,526 against 6,463),
-  so the cause of the slow passes is not yet known. The top's ECO, GDS,
-  sign-off run (with the top's IR drop against 2%), flat timing and scan shift
-  simulation follow it.
-- At the top's global route (top-route-2) setup has +7.2 ps and hold +2.8 ps,
-  which leaves little hold margin for the flat timing, where a partition's
-  own hold reads a few picoseconds worse than alone.
-- The swap ECO repairs setup only. A hold miss after routing would have to
-  come back to the flow's margins.
-- Flat timing: the script and its self-test are written, but neither has run
-  on final netlists of all three levels. Only the script's mechanics were run,
-  on placed netlists without parasitics.
+- Top hold, port skew and flat boundary skew (run top-route-2). One leaf of the
+  top's register tree clocks the epoch tick register and twenty export capture
+  registers that were placed 90 to 140 um east of the top logic, next to the
+  sweep-data pins of `u_tile2` and `u_tile3`. Its parent drives it over 45.7 fF
+  from the top logic, so it arrives late: 58.6 ps after the mean at the tick
+  register (limit 40), 90 ps after the export entries' gated clock at the
+  scan link that misses hold by 7.8 ps, and 39 to 86 ps of spread at each
+  partition boundary in the flat timing (limit 30). The fix is a branch of its
+  own for those registers, balanced to the mean arrival, or the capture
+  registers held in the top logic. Both need the top rebuilt from its
+  floorplan. The routed swap ECO repairs setup and slew only.
+- Top shift mode: the core reset's removal check at its synchronizer misses by
+  0.1 ps. The func SDC removes the hold check from the reset ports, the shift
+  SDC does not, although the tester holds both resets inactive while it
+  shifts (as the scan shift simulation does). Changing the SDC rebuilds the
+  top.
+- Top IR drop: 5.87% on VDD and 5.50% on VSS against 2%. The sign-off draws
+  each partition's power at one node near its centre, and the worst of the
+  top's own cells reads 2.7% in the central channel above `u_tile1`. How much
+  is the one-node model and how much the top grid over the partitions (M7
+  straps every 10.8 um, joined to the partitions' M6 straps) is not yet
+  known. The partitions' own drops pass against 1%.
+- Top detailed routing took 1 h 38 min at 14 threads. The top's grid joins
+  its M2 rails to the M7 straps with stacked vias of the strap's width, which
+  leaves six times the V2 shapes of a tile, and the router's markers were 1.4
+  times denser under the strap pairs. A grid that steps up through narrow M5
+  straps over the top's rows is the planned change.
+- Top DRC: 17,483 V6 spacing markers in the power grid's via arrays, 90% of
+  them under the M7 strap pairs, in the stacked vias from the M2 rails, which
+  have no cut pitch of their own, and the rest in the seam and the channels
+  beside the partitions. The grid change above will carry a cut pitch.
+- The flat timing reads 623 drivers without parasitics, and it has only been
+  judged on this one run; the figures above name it.
 - Two mutants of the top-level draw survive, and by analysis neither can
   change any port. With the front end's `clear_count[5]` inverted
   (aca_frontend.sv line 82) the counter reads k XOR 32 on even cycles and k on
