@@ -196,7 +196,13 @@ polygon die. The top logic has 1,847 um2 of cells after synthesis and about
 2,330 um2 once scanned, buffered and given its tree, on about 5,400 um2 of its
 own rows at the west end. At 40.5 um wide (3,900 um2), global routing of the
 top overflowed around the export entries' gated clock nets and did not
-converge, so the region was widened to 56.7 um.
+converge, so the region was widened to 56.7 um. Soft placement blockages over the
+central channel east of the top logic, the channels between the tiles and the
+seam keep the top's cells in its own rows during global placement. Without
+them the placer drew the export capture registers and the epoch tick register
+90 to 140 um east, beside the sweep-data pins of ``u_tile2`` and ``u_tile3``,
+onto a leaf of the register tree that arrived late (run top-route-2). Repair
+buffers may still stand in the channels.
 
 Pins and channels
 -----------------
@@ -432,6 +438,12 @@ Every exception is at the top, and each has its reason above it in the SDC.
      - shift
      - ``set_max_delay -ignore_clock_latency 10000``, no hold
      - the chains stay in one domain
+   * - from ``core_rst_n`` and ``apb_presetn``
+     - shift
+     - no hold
+     - every chained flip-flop takes its scan input and ``scan_mode``
+       bypasses the reset synchronizers, so no state that shifting uses
+       depends on the resets
 
 No clock groups and no full false paths are used, so every crossing keeps a
 bound. The top also holds the tiles' ``upd_op[2]`` pins at 0 by case analysis

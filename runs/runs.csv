@@ -48,3 +48,6 @@ top-route-2,aca_top,grt,7.2,0.0,2.8,0,,,
 top-route-2,aca_top,route,,,,0,0,40728,
 top-route-2,aca_top,eco,12.4,0.0,-7.8,0,0,,
 top-route-2,aca_top,signoff,12.5,0.0,-7.8,0,17483 V6 spacing,2648,
+top-route-3,aca_top,place,45.0,0.0,,,,,
+top-route-3,aca_top,cts,13.0,0.0,11.6,,,,
+top-route-3,aca_top,grt,6.0,0.0,12.0,0,,40657,

@@ -41,6 +41,11 @@ set_input_delay {*}$core_outside -min 0 $core_inputs
 set_output_delay {*}$core_outside -max 5000 $core_outputs
 set_output_delay {*}$core_outside -min 0 $core_outputs
 
+# Asynchronous resets
+# In shift every chained flip-flop takes its scan input and scan_mode bypasses the reset synchronizers, so no
+# path from the reset ports reaches a state that shifting uses, and they carry no hold or removal check
+set_false_path -hold -from [get_ports {core_rst_n apb_presetn}]
+
 # Register crossings
 # The chains stay in one domain, and the functional crossings pass synchronizers, so no hold check applies between the clocks
 set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks core_clk]

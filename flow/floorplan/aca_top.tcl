@@ -83,4 +83,24 @@ set halo [setting halo]
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x $halo -halo_width_y $halo
 
+# Keep the top's own cells out of the channels east of the top logic during global placement
+# Left free, the placer drew the export capture registers and the epoch tick register 90 to 140 um east,
+# beside the sweep-data pins of u_tile2 and u_tile3, onto a leaf of the register tree that arrived 58 ps
+# after the mean (run top-route-2). The blockages are soft, so repair buffers may still stand in the channels.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set east_x [expr {$die_width - $margin_x}]
+set south_top [expr {$south_row + $row_height}]
+set gap12_x [expr {$tile1_x + $tile_width}]
+set gap23_x [expr {$gap12_x + $tile_gap + $tile_width}]
+set seam_x [expr {$margin_x + $strip + $frontend_width}]
+foreach box [list \
+  [list $tile1_x $south_top $east_x $north_row] \
+  [list $gap12_x $south_row [expr {$gap12_x + $tile_gap}] $south_top] \
+  [list $gap23_x $south_row [expr {$gap23_x + $tile_gap}] $south_top] \
+  [list $seam_x $north_row $tile0_x [expr {$north_row + $row_height}]]] {
+  set blockage [odb::dbBlockage_create $block {*}[lmap value $box {expr {round($value * $dbu)}}]]
+  $blockage setSoft
+}
+
 save_stage 2_1_floorplan

@@ -18,7 +18,8 @@ add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offs
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.0
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.0
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
+# Space the stacked cuts from the rails, because the default array breaks the V6 spacing rule (run top-route-2)
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M7 M8}
 # Space the M8 to M9 cuts, because pdngen's default array breaks the via rules there
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114

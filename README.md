@@ -27,8 +27,12 @@ checks). The top level is routed to GDS with no violation and its whole
 one hold path, one removal check in shift mode, the port-register skew of the
 epoch tick register, the static IR drop and the V6 spacing of the top grid's
 vias, so the design is not signed off.
-The open items are listed below and in `signoff/pending`. Continuous
-integration (`bash .ci/run`) passes in a fresh clone at commit 2085b9c. The
+The open items are listed below and in `signoff/pending`. The next top run,
+top-route-3, has the first fixes for them in the scripts (the top's cells held
+in its rows, a cut pitch on the grid's stacked vias, the shift SDC's reset
+exception) and has reached global routing with setup +6.0 ps at SS and hold
++12.0 ps at FF; it has no sign-off figure yet. Continuous integration
+(`bash .ci/run`) passes in a fresh clone at commit f7b8604 (17 minutes). The
 SDCs set no slew limit on clock paths, so the clock-pin slew is judged by the
 sign-off's own clock check alone.
 
@@ -65,7 +69,8 @@ The tile's and the front end's figures come from their runs tile-route-3 and
 frontend-route-2 at commit fb2447c, and their sign-off figures are recorded in
 `runs/signoff.csv`. The top's come from run top-route-2, placed and routed at commit a15469f,
 with its ECO, final database, flat timing, scan shift and sign-off run at
-commit 5dfabc5. Run records are in `runs/`.
+commit 5dfabc5. Top-route-3 ran from the scripts of the commit that adds its
+record, `runs/top-route-3.rst`. Run records are in `runs/`.
 
 `BUCKETS_PER_WORD` is 8, the largest accepted value, because the first
 synthesis came to 79,208 cells in all, below the planned 117,000, and the
@@ -95,15 +100,17 @@ Open items:
   from the top logic, so it arrives late: 58.6 ps after the mean at the tick
   register (limit 40), 90 ps after the export entries' gated clock at the
   scan link that misses hold by 7.8 ps, and 39 to 86 ps of spread at each
-  partition boundary in the flat timing (limit 30). The fix is a branch of its
-  own for those registers, balanced to the mean arrival, or the capture
-  registers held in the top logic. Both need the top rebuilt from its
-  floorplan. The routed swap ECO repairs setup and slew only.
+  partition boundary in the flat timing (limit 30). Run top-route-3 holds the
+  top's cells in its own rows with soft blockages, and its hold keeps 12 ps
+  at global route, but the epoch tick register still follows its pin into
+  the central channel, and its clock arrives 517 ps at SS there, so it needs a
+  fixed place in the top logic or a branch of the tree of its own. The routed
+  swap ECO repairs setup and slew only.
 - Top shift mode: the core reset's removal check at its synchronizer misses by
-  0.1 ps. The func SDC removes the hold check from the reset ports, the shift
-  SDC does not, although the tester holds both resets inactive while it
-  shifts (as the scan shift simulation does). Changing the SDC rebuilds the
-  top.
+  0.1 ps in top-route-2, whose shift SDC kept the hold check on the reset
+  ports. The shift SDC now removes it, as the func SDC does (see the
+  exceptions in `doc/floorplan.rst`), from top-route-3 on, which has not
+  reached sign-off.
 - Top IR drop: 5.87% on VDD and 5.50% on VSS against 2%. The sign-off draws
   each partition's power at one node near its centre, and the worst of the
   top's own cells reads 2.7% in the central channel above `u_tile1`. How much
@@ -117,8 +124,9 @@ Open items:
   straps over the top's rows is the planned change.
 - Top DRC: 17,483 V6 spacing markers in the power grid's via arrays, 90% of
   them under the M7 strap pairs, in the stacked vias from the M2 rails, which
-  have no cut pitch of their own, and the rest in the seam and the channels
-  beside the partitions. The grid change above will carry a cut pitch.
+  had no cut pitch of their own, and the rest in the seam and the channels
+  beside the partitions. Top-route-3 gives those vias a cut pitch of
+  0.078 um; its GDS is not yet made.
 - The flat timing reads 623 drivers without parasitics, and it has only been
   judged on this one run; the figures above name it.
 - Two mutants of the top-level draw survive, and by analysis neither can
