@@ -440,7 +440,7 @@ Every exception is at the top, and each has its reason above it in the SDC.
      - the chains stay in one domain
    * - from ``core_rst_n`` and ``apb_presetn``
      - shift
-     - no hold
+     - ``set_max_delay -ignore_clock_latency 10000``, no hold
      - every chained flip-flop takes its scan input and ``scan_mode``
        bypasses the reset synchronizers, so no state that shifting uses
        depends on the resets

@@ -62,6 +62,19 @@ resources (26.0% in top-route-2), and the stage took 10 minutes against 34,
 with 161 hold buffers against 208. Hold now keeps the flow's 12 ps margin at
 FF, where top-route-2 kept 2.8 ps.
 
+The shift SDC of this run removed the reset ports' hold check without a
+bound, and signoff's early run then failed ``constrained``:
+
+.. code-block:: text
+
+   fail port_hold: 2 ports are timed against a clock for setup, with hold cut (give an asynchronous one a set_max_delay): apb_presetn, core_rst_n
+
+The SDC now bounds both resets by one shift cycle with
+``set_max_delay -ignore_clock_latency 10000``, as the func SDC does with 800,
+and the early run passes. The change does not touch the hold repair, but the
+SDCs are inputs of every stage, so the next build reruns the top from its
+floorplan.
+
 Not yet run: detailed routing and everything after it, so the V6 rule, the
 routing time and the sign-off of this run are still to be judged. The epoch
 tick register needs a fixed place in the top logic or a branch of the tree of

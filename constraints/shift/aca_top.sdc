@@ -45,6 +45,8 @@ set_output_delay {*}$core_outside -min 0 $core_outputs
 # In shift every chained flip-flop takes its scan input and scan_mode bypasses the reset synchronizers, so no
 # path from the reset ports reaches a state that shifting uses, and they carry no hold or removal check
 set_false_path -hold -from [get_ports {core_rst_n apb_presetn}]
+# Bound each reset's run by one shift cycle, as in func
+set_max_delay -ignore_clock_latency 10000 -from [get_ports {core_rst_n apb_presetn}]
 
 # Register crossings
 # The chains stay in one domain, and the functional crossings pass synchronizers, so no hold check applies between the clocks
