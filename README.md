@@ -32,7 +32,7 @@ top-route-3, has the first fixes for them in the scripts (the top's cells held
 in its rows, a cut pitch on the grid's stacked vias, the shift SDC's reset
 exception) and has reached global routing with setup +6.0 ps at SS and hold
 +12.0 ps at FF; it has no sign-off figure yet. Continuous integration
-(`bash .ci/run`) passes in a fresh clone at commit f7b8604 (17 minutes). The
+(`bash .ci/run`) passes in a fresh clone at commit 6687888 (20 minutes). The
 SDCs set no slew limit on clock paths, so the clock-pin slew is judged by the
 sign-off's own clock check alone.
 
