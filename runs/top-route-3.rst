@@ -75,7 +75,12 @@ and the early run passes. The change does not touch the hold repair, but the
 SDCs are inputs of every stage, so the next build reruns the top from its
 floorplan.
 
-Not yet run: detailed routing and everything after it, so the V6 rule, the
+Detailed routing was started from this global route at 14 threads. Its first
+two passes left 6,168 and 1,074 violations (top-route-2: 6,526 and 783), so
+the cut pitch and the held cells did not change the router's work. The run had
+not finished when this record was written.
+
+Not yet run to the end: detailed routing and everything after it, so the V6 rule, the
 routing time and the sign-off of this run are still to be judged. The epoch
 tick register needs a fixed place in the top logic or a branch of the tree of
 its own.
