@@ -25,3 +25,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.3]
+
+# Outline at RTL freeze: 85.644 x 96.12 um, the frozen RTL's cells and SRAMs at 51% of the core
+[[goal]]
+figure = "die_area_um2"
+min = 8231.1
+max = 8233.1

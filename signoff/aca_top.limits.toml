@@ -82,3 +82,9 @@ max = 13
 [[goal]]
 figure = "bench_sweep_cycles"
 max = 6000
+
+# Outline at RTL freeze: the L's bounding box, 330.696 x 206.28 um (the notch of 179.874 x 98.28 um is cut from it)
+[[goal]]
+figure = "die_area_um2"
+min = 68215.0
+max = 68217.0
