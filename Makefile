@@ -33,11 +33,14 @@ define digest
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
 endef
 
+# Thread count of the top's detailed routing, pinned because the router's result depends on it
+threads_aca_top_5_2_route := 12
+
 # Run one of the own OpenROAD stages, with its log under the level's folder
 define stage
 	@mkdir -p $(BUILD)/$(1)/logs
 	@echo "$(1): $(2)"
-	@$(4) LEVEL=$(1) DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) BLOCKS="$(blocks_$(1))" \
+	@$(4) LEVEL=$(1) DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(or $(threads_$(1)_$(2)),$(THREADS)) BLOCKS="$(blocks_$(1))" \
 	  $(OPENROAD) $(3) > $(BUILD)/$(1)/logs/$(2).log 2>&1 \
 	  || { tail -30 $(BUILD)/$(1)/logs/$(2).log; exit 1; }
 endef

@@ -51,3 +51,7 @@ top-route-2,aca_top,signoff,12.5,0.0,-7.8,0,17483 V6 spacing,2648,
 top-route-3,aca_top,place,45.0,0.0,,,,,
 top-route-3,aca_top,cts,13.0,0.0,11.6,,,,
 top-route-3,aca_top,grt,6.0,0.0,12.0,0,,40657,
+top-route-3,aca_top,route,,,,,stopped after pass 2 (1074),,
+top-route-4,aca_top,place,36.3,0.0,14.7,,,,
+top-route-4,aca_top,cts,9.9,0.0,11.8,,,,
+top-route-4,aca_top,grt,5.6,0.0,12.0,0,,40669,

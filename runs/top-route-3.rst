@@ -84,3 +84,6 @@ Not yet run to the end: detailed routing and everything after it, so the V6 rule
 routing time and the sign-off of this run are still to be judged. The epoch
 tick register needs a fixed place in the top logic or a branch of the tree of
 its own.
+
+The detailed routing of this run was stopped unfinished when the session that
+started it ended, and its build was replaced by top-route-4.

@@ -83,11 +83,75 @@ set halo [setting halo]
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x $halo -halo_width_y $halo
 
+# Hold the epoch tick register and the sweep capture registers at the east edge of the top logic
+# Left to the placer, they followed their pins 90 to 140 um into the channels, onto a late leaf of the
+# register tree (run top-route-2). Fixed here, they sit on the top logic's own leaves, and the long runs
+# from the notch pin and from the tiles' sweep pins are buffered by repair instead. They become scan flops
+# here because the scan stage recreates every plain flop unplaced.
+set db [ord::get_db]
+set block [ord::get_db_block]
+set site_width 0.054
+set site_height 0.27
+set scan_enable [$block findNet scan_en]
+proc hold_scan_flop {inst x y} {
+  global db block site_width site_height scan_enable margin_x margin_y
+  set row_index [expr {round(($y - $margin_y) / $site_height)}]
+  set y [expr {$margin_y + $row_index * $site_height}]
+  set orientation [expr {$row_index % 2 ? "MX" : "R0"}]
+  regexp {^DFF([HL])QNx([0-9])_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> edge drive vt
+  set name [$inst getName]
+  set nets [dict create]
+  foreach pin {CLK D QN} {
+    dict set nets $pin [[$inst findITerm $pin] getNet]
+  }
+  odb::dbInst_destroy $inst
+  set flop [odb::dbInst_create $block [$db findMaster SDF${edge}x${drive}_ASAP7_75t_$vt] $name]
+  dict for {pin net} $nets {
+    [$flop findITerm $pin] connect $net
+  }
+  [$flop findITerm SE] connect $scan_enable
+  set x [expr {$margin_x + round(($x - $margin_x) / $site_width) * $site_width}]
+  $flop setOrient $orientation
+  while 1 {
+    $flop setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    set box [$flop getBBox]
+    set clear 1
+    foreach other [$block getInsts] {
+      if {$other eq $flop || ![$other isPlaced] || [[$other getMaster] isBlock]} continue
+      set other_box [$other getBBox]
+      if {[$other_box xMin] < [$box xMax] && [$other_box xMax] > [$box xMin] &&
+          [$other_box yMin] < [$box yMax] && [$other_box yMax] > [$box yMin]} {
+        set clear 0
+        break
+      }
+    }
+    if {$clear} break
+    set x [expr {$x + $site_width}]
+  }
+  $flop setPlacementStatus FIRM
+  return $flop
+}
+
+# Place the capture registers four columns wide, one per row tile, on every other row
+foreach inst [$block getInsts] {
+  if {![regexp {^u_export\.capture_data\\\[([0-9]+)\\\]} [$inst getName] -> bit]} continue
+  set tile [expr {$bit / 16}]
+  set row [expr {$bit % 16}]
+  hold_scan_flop $inst [expr {43.2 + 2.7 * $tile}] [expr {91.26 + 0.54 * $row}]
+}
+hold_scan_flop [$block findInst {u_epoch_control.tick_pin$_DFF_P_}] 54.0 100.17
+set held [llength [lsearch -all -inline -regexp [lmap inst [$block getInsts] {
+  expr {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock] ? [$inst getName] : [continue]}
+}] {capture_data|tick_pin}]]
+puts "floorplan: $held registers held in the top logic"
+if {$held != 65} {
+  error "floorplan: expected 65 held registers, found $held"
+}
+
 # Keep the top's own cells out of the channels east of the top logic during global placement
 # Left free, the placer drew the export capture registers and the epoch tick register 90 to 140 um east,
 # beside the sweep-data pins of u_tile2 and u_tile3, onto a leaf of the register tree that arrived 58 ps
 # after the mean (run top-route-2). The blockages are soft, so repair buffers may still stand in the channels.
-set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set east_x [expr {$die_width - $margin_x}]
 set south_top [expr {$south_row + $row_height}]

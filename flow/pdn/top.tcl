@@ -9,17 +9,23 @@ add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Build the top grid on M7 to M9, with the M9 straps as the supply pins
-# The top's own rows reach M7 through stacked vias from the M2 rails
+# Build the top grid on M5 to M9, with the M9 straps as the supply pins
+# The top's rows step up to M6 as the partitions' rows do, so that no stacked via runs from M2 past M5
+# (the M2-to-M7 stacks of run top-route-2 slowed detailed routing). M7 and M8 run at the partitions'
+# M6 pitch, so that every M6 pin strap of a partition meets a VDD and a VSS strap every 5.4 um
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 1.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.0
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset 1.0
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 1.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0
 add_pdn_connect -grid top -layers {M1 M2}
-# Space the stacked cuts from the rails, because the default array breaks the V6 spacing rule (run top-route-2)
-add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+# Space the M6 to M7 cuts, because pdngen's default array breaks the V6 spacing rule (run top-route-2)
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M7 M8}
 # Space the M8 to M9 cuts, because pdngen's default array breaks the via rules there
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
