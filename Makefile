@@ -33,14 +33,25 @@ define digest
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
 endef
 
-# Thread count of the top's detailed routing, pinned because the router's result depends on it
+# Thread counts of the stages, pinned per level and stage as the signed-off databases were built,
+# because placement, the tree and the router give results that depend on them
+threads_aca_tile := 4
+threads_aca_tile_2_2_pdn := 6
+threads_aca_tile_3_1_scan := 6
+threads_aca_tile_3_2_place := 8
+threads_aca_tile_5_3_eco_plan := 6
+threads_aca_tile_5_3_eco := 6
+threads_aca_frontend := 8
+threads_aca_frontend_5_3_eco_plan := 6
+threads_aca_frontend_5_3_eco := 6
+threads_aca_top := 8
 threads_aca_top_5_2_route := 12
 
 # Run one of the own OpenROAD stages, with its log under the level's folder
 define stage
 	@mkdir -p $(BUILD)/$(1)/logs
 	@echo "$(1): $(2)"
-	@$(4) LEVEL=$(1) DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(or $(threads_$(1)_$(2)),$(THREADS)) BLOCKS="$(blocks_$(1))" \
+	@$(4) LEVEL=$(1) DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(or $(threads_$(1)_$(2)),$(threads_$(1)),$(THREADS)) BLOCKS="$(blocks_$(1))" \
 	  $(OPENROAD) $(3) > $(BUILD)/$(1)/logs/$(2).log 2>&1 \
 	  || { tail -30 $(BUILD)/$(1)/logs/$(2).log; exit 1; }
 endef
@@ -269,3 +280,6 @@ images:
 	    BLOCK_LEFS="$(foreach block,$(PARTITIONS),$(BUILD)/$(block)/$(block).lef)" \
 	    $(OPENROAD) scripts/layout_image.tcl > $(BUILD)/$$level/logs/image.log 2>&1 || exit 1; \
 	done
+
+# Revision B0, built from a patched copy of this tree
+-include eco/b0.mk

@@ -198,11 +198,21 @@ own rows at the west end. At 40.5 um wide (3,900 um2), global routing of the
 top overflowed around the export entries' gated clock nets and did not
 converge, so the region was widened to 56.7 um. Soft placement blockages over the
 central channel east of the top logic, the channels between the tiles and the
-seam keep the top's cells in its own rows during global placement. Without
-them the placer drew the export capture registers and the epoch tick register
-90 to 140 um east, beside the sweep-data pins of ``u_tile2`` and ``u_tile3``,
-onto a leaf of the register tree that arrived late (run top-route-2). Repair
+seam keep the top's cells in its own rows during global placement. Repair
 buffers may still stand in the channels.
+
+The epoch tick register and the 64 export capture registers are placed by the
+floorplan script at the east edge of the top logic, FIRM, because they follow
+their pins otherwise. Left free, the placer drew them 90 to 140 um east,
+beside the notch pin and the sweep-data pins of ``u_tile2`` and ``u_tile3``,
+onto a leaf of the register tree that arrived 58.6 ps after the mean (run
+top-route-2), and the soft blockages alone still left nine of them in the
+channels (run top-route-3). The capture registers stand in four columns of 16,
+one column per tile, on every other row from y = 91.26 um, and the tick
+register at (54.0, 100.17) um. The run from the notch pin to the tick register
+is about 100 um and the sweep data of ``u_tile3`` runs about 190 um, both
+buffered by repair well inside their cycle, since the epoch tick's input
+budget leaves 520 ps of the 800 ps period.
 
 Pins and channels
 -----------------
