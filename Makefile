@@ -189,7 +189,8 @@ ci:
 # Every level from a clean checkout to GDS, then its sign-off run and the own checks
 # The partitions go first, because the top is built on their final views. Every check runs, and any
 # failure fails the target at the end.
-own_checks := four-state scan-shift scan-shift-self-test flat-timing flat-timing-self-test vt-share-self-test \
+own_checks := four-state scan-shift scan-shift-self-test flat-timing flat-timing-self-test vt-share-self-test ir-spread \
+  ir-spread-self-test \
   $(foreach level,$(LEVELS),check-final-$(level))
 .PHONY: own-checks
 
@@ -205,6 +206,28 @@ signoff:
 	exit $$status
 
 own-checks: $(own_checks)
+
+# Static drop of the top grid with each partition's current spread over its pin shapes, at the sign-off's power
+# The sign-off draws a partition's current at the centre of each of its pin straps (see signoff/pending)
+ir_spread = ODB=$(BUILD)/aca_top/6_final.odb POWER=$(BUILD)/signoff/aca_top/ir/VDD.tcl $(1) \
+  $(OPENROAD) scripts/ir_spread.tcl
+.PHONY: ir-spread ir-spread-self-test ir-map
+
+ir-spread:
+	@mkdir -p $(BUILD)/ir_spread
+	$(call ir_spread,OUT=$(BUILD)/ir_spread/spread) 2>&1 | tee $(BUILD)/ir_spread/spread.log | grep '^ir_spread'; \
+	  exit $${PIPESTATUS[0]}
+
+# Three times the sign-off's power must fail the check
+ir-spread-self-test:
+	@mkdir -p $(BUILD)/ir_spread
+	@if $(call ir_spread,OUT=$(BUILD)/ir_spread/scale3 SCALE=3) > $(BUILD)/ir_spread/scale3.log 2>&1; then \
+	  echo "ir-spread-self-test: FAIL, the check passed three times the power"; exit 1; \
+	else echo "ir-spread-self-test: PASS, the check failed three times the power"; fi
+
+# Drop map of the top from the sign-off's current and voltage files
+ir-map:
+	python3 scripts/ir_map.py $(BUILD)/signoff/aca_top/ir --png $(BUILD)/ir_spread/ir_map.png
 
 # Hand-off views of a level: GDS, LEF, Liberty at each corner, netlist, parasitics and the constraints of both modes
 handoff_views = 6_final.gds 6_final.v 6_final.spef $(1).lef $(1)_slow.lib $(1)_typical.lib $(1)_fast.lib

@@ -485,3 +485,158 @@ Requests that meet
        exported again
    * - Descriptor during the post-reset clear
      - dropped; no return
+
+Revision B0
+-----------
+
+Revision B0 keeps every port and pin of revision A0, in the same order. This
+section lists what it adds or changes at the ports and in the register map.
+The behaviour behind them is given in the specification's Revision B0 section.
+Weights and thresholds can be written while descriptors arrive, because the
+specification gives the descriptor from which each write counts.
+
+Operation 4 on the tile bus
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A weight write reaches every tile as one operation with these port values.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Value
+   * - ``upd_op``
+     - 4
+   * - ``upd_class``
+     - class C
+   * - ``upd_length[7:0]``
+     - byte weight wb[C]
+   * - ``upd_length[13:8]``
+     - zero
+   * - ``upd_index[10:3]``
+     - packet weight wp[C], the same in all four rows
+   * - ``upd_index[2:0]``
+     - zero
+   * - ``upd_random``
+     - no meaning
+
+Partition ports
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Port
+     - Use in revision B0
+   * - ``aca_tile``
+     - ``upd_class``
+     - class of an update, whose weights it selects, and of operation 4
+   * - ``aca_tile``
+     - ``upd_length``, ``upd_index``
+     - also carry the two weights of operation 4
+   * - ``aca_frontend``
+     - ``upd_op``, ``upd_class``, ``upd_length``, ``rowK_upd_index``
+     - also drive operation 4; ``upd_class`` is loaded by a descriptor and by
+       operation 4
+   * - ``aca_frontend``
+     - ``cfg_ready``
+     - for a write to a ``WEIGHT_C`` address while ``WEIGHT_STATUS.PENDING`` is
+       set, raised at the earliest on the edge after the one that drives the
+       pending write onto the tile bus
+   * - ``aca_frontend``
+     - ``cfg_rdata``
+     - zero for a read of a ``WEIGHT_C`` address, which the top answers from
+       its own registers
+
+Registers
+~~~~~~~~~
+
+These registers are added or changed. All others are as in revision A0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x0ACA_00B0
+     - block identifier and revision
+   * - 0x120
+     - ``THRESH_BYTES``
+     - RW
+     - 0x7FE00
+     - bits 18:9, written into ``THRESH_BYTES_C`` of every class; reads the
+       value of class 0, bits 8:0 zero
+   * - 0x124
+     - ``THRESH_PACKETS``
+     - RW
+     - 0x7FE00
+     - bits 18:9, written into ``THRESH_PACKETS_C`` of every class; reads the
+       value of class 0, bits 8:0 zero
+   * - 0x130
+     - ``WEIGHT_STATUS``
+     - RO
+     - 0
+     - bit 0 ``PENDING``: a weight write has been taken by the front end and
+       not yet sent to the tiles; one cycle old when read
+   * - 0x140 + 4C
+     - ``WEIGHT_C``
+     - RW
+     - 0x8080
+     - bits 7:0 ``BYTES`` and bits 15:8 ``PACKETS``, the weights of class C,
+       C = 0 to 15; each field is stored as 128 when its bit 7 is set and
+       reads as stored
+   * - 0x180 + 4C
+     - ``THRESH_BYTES_C``
+     - RW
+     - 0x7FE00
+     - bits 18:9, byte threshold of class C as a normalized estimate; bits 8:0
+       read as zero
+   * - 0x1C0 + 4C
+     - ``THRESH_PACKETS_C``
+     - RW
+     - 0x7FE00
+     - bits 18:9, packet threshold of class C as a normalized estimate; bits
+       8:0 read as zero
+
+A read of ``WEIGHT_C`` returns the value of the last write as soon as that
+write's access has ended, even while ``PENDING`` shows that the tiles do not
+yet use it.
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - Weight write and updates of its class in the slots around it
+     - slot order decides: descriptors sampled before the slot of operation 4
+       use the old weights, those sampled after it the new ones, in all four
+       rows
+   * - Weight write while another is pending
+     - the second access waits until the first has gone out; the tiles take
+       both in order and end with the second
+   * - Two writes of one class
+     - both are sent; the later value counts from its own slot
+   * - Weight write and error injection pending in the same idle slot
+     - the injection goes first; the weight write waits for the next idle slot
+   * - Weight write and held sweep operation in the same idle slot
+     - the weight write goes first; the sweep waits for the next idle slot
+   * - Weight write and no idle slot
+     - the write stays pending and the tiles keep the old weights; a further
+       weight write's APB access does not end until an idle slot comes
+   * - Threshold write and descriptors in flight
+     - the compare of each descriptor uses the thresholds taken on its edge 9
+   * - ``THRESH_BYTES`` and ``THRESH_BYTES_C`` written one after the other
+     - the later write holds for its classes; the same for packets
+   * - Core reset with a weight write pending
+     - the write is dropped; every weight of the top and of the tiles is back
+       to its reset value

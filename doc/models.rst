@@ -363,3 +363,68 @@ edge as the sweep would, so it meets the same hazard. In the clear case the six
 slots after the heavy packet carry light flows, because they already belong to
 the new reporting epoch and the scoreboard applies the clear only from the
 sweep slot on.
+
+Revision B0
+-----------
+
+Revision B0 changes the bank pipeline's model only in the range of the
+amount, so ``bank_pipeline_b0.m`` is a copy with that range widened. The weight
+lookup and the product are formed between edges 3 and 5, ahead of the loop,
+and the model picks the amount and the compare value just before edge 6, when
+the increment candidates are formed. Its registers, forwarding and loop are
+therefore those of revision A0. What B0 adds is a weighted amount of 0, for a
+weight of 0 or for a weight below 128 that rounds the amount down, and in the
+packet bank an amount of 0 or 1. The copy takes amounts of 0 to 3 and adds a
+sixth cover, that the loop takes the word ahead for an update of amount 0, at
+which all three increment candidates are 0. Operation 4 reads and writes no
+SRAM word, so the model's idle slots stand for it. The flag table model does
+not change, because the per-class thresholds only decide whether a descriptor
+is heavy, not how its flag is looked up, set or cleared.
+
+Five operations after reset with amounts of 0 to 3 did not finish in 300 s
+with 2 threads (26.4 million states when stopped, no error), so the copy is
+checked in three cut-down runs. Together with the run of revision A0, which
+covers five operations of amounts 1 to 3, they leave out only sequences of
+five operations that contain both the amount 0 and the amount 3.
+
+.. list-table:: Revision B0 checks, 2 threads
+   :header-rows: 1
+
+   * - Check
+     - Bounds
+     - Expected result
+     - States
+     - Run time
+   * - ``bank_pipeline_b0``
+     - 4 operations after reset, amounts 0 to 3
+     - no error
+     - 2,114,205
+     - 23 s
+   * - ``bank_pipeline_b0_five``
+     - 5 operations after reset, amounts 0 to 2
+     - no error
+     - 7,688,980
+     - 84 s
+   * - ``bank_pipeline_b0_every_start``
+     - 2 operations from every pair of start words, amounts 0 to 3
+     - no error
+     - 16,376,830
+     - 175 s
+   * - ``bank_b0_zero_candidate``
+     - ``ZERO_CANDIDATE_BROKEN`` in the copy
+     - counterexample
+     - 0.6 million at the error
+     - 5 s
+
+Run them with ``make -C model/murphi -f b0.mk``, which uses the rules of the
+model Makefile with these checks. The times above were measured with
+``RUMUR_FLAGS='--threads 2 --deadlock-detection stuck'`` on that command line,
+and the Makefile's own setting uses 4 threads. The broken variant fails with the same shape
+as in revision A0: an update that raises the exponent of word W, a sweep of W,
+and an update of W in the next slot, which adds inc(1) of the stage-6 word to
+the zero word where the reference adds the amount.
+
+The B0 model also leaves out the weight table and the order of its writes
+against updates (a register written on edge 4 of operation 4 and read after
+edge 3 of a later update, which the testbench covers), the product and the
+fraction bits. The reference model checks the weighted increment itself.

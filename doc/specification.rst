@@ -602,3 +602,201 @@ outputs leave from registers of the top, which the clock tree places on the
 branch nearest ``core_clk``, so that their clock arrival stays close to the
 pin. The integration notes give the insertion delay that the chip's tree must
 allow for at the descriptor inputs.
+
+Revision B0
+-----------
+
+Revision B0 counts every descriptor with a weight chosen by its class, and it
+gives every class its own heavy-hitter thresholds. Ports, pins, the counter
+word, the bank pipeline and its forwarding, the sweep, the export stream,
+resets and modes are those of revision A0, and anything this section does not
+change behaves as described above. The new registers, the changed ``ID`` and
+the encoding of operation 4 are listed in :doc:`interface`.
+
+Weights
+~~~~~~~
+
+Each class C has a byte weight wb[C] and a packet weight wp[C], each from 0 to
+128. A weight w counts the amount a of an update as a x w / 128, so a weight of
+128 counts exactly as revision A0 does and a weight of 0 never counts. A
+weight is written as an 8-bit field, and a value with bit 7 set is stored as
+128. A write above 128 is therefore stored as 128, and a write of 255 reads
+back as 128.
+
+Weighted increment
+~~~~~~~~~~~~~~~~~~
+
+The tile multiplies the amount by the weight of the update's class, p = a x w,
+which is below 2**21. Seven fraction bits f[6:0] of the random word are placed
+below the bank's compare value r, and the increment at exponent e is::
+
+    inc(e) = (p >> (e + 7)) + ({r[e-1:0], f[6:0]} < (p mod 2**(e+7)) ? 1 : 0)
+
+Here {r[e-1:0], f[6:0]} is the (e+7)-bit number with r[e-1:0] above f. The
+result is the same as first rounding p to the weighted amount::
+
+    aw = (p >> 7) + (f[6:0] < (p mod 128) ? 1 : 0)
+
+and then applying the increment of revision A0 to aw. The division by 128 thus
+rounds down, and the remainder rounds it up with probability (p mod 128) / 128,
+drawn from f before the stochastic decision of revision A0 acts on aw. The
+loop's candidate for a swept word is inc(0), which is aw.
+
+.. list-table:: Fraction bits
+   :header-rows: 1
+
+   * - Bank
+     - f[6:0]
+   * - byte
+     - ``upd_random[31:25]`` XOR ``upd_random[6:0]``
+   * - packet
+     - ``upd_random[15:9]``
+
+Each bit of the random word depends only on the 17 bits of x0 at and below its
+own position, counted cyclically. For one flow, ``upd_random[31:25]`` therefore
+changes only when the sequence number crosses a multiple of 512 to 32,768. The
+byte bank XORs in ``upd_random[6:0]``, which follow the lowest bits of the
+sequence number, so that the round-ups of one flow do not repeat over long runs
+of its packets. Up to exponent 25, ``upd_random[31:25]`` is not among the
+compare bits r[e-1:0], so f stays uniform and independent of them.
+
+These rules give the following properties.
+
+* With w = 128, p is a x 128, so aw is a, and inc(e) equals that of revision
+  A0 bit for bit whatever f holds.
+* With w = 0, p is 0, and inc(e) is 0 at every exponent for every random word.
+  The update still reads, forwards and writes its word as in revision A0, so an
+  SRAM error is counted and the word is written back with fresh check bits,
+  and the row returns the unchanged estimates.
+* aw is never above a, so the increment stays below 2**14 and one update still
+  needs at most one exponent step. Overflow, rescale and saturation are
+  unchanged.
+* Up to exponent 25, {r[e-1:0], f} is uniform over its (e+7)-bit range, so the
+  expected increment is exactly a x w / (128 x 2**e). From exponent 26 on, r
+  reaches the bits that f is taken from, and for a weight below 128 the
+  expectation is no longer exact. A bucket reaches exponent 26 only after
+  2**39 bytes or packets.
+
+Weight table and operation 4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The weight registers are held in the top, which answers reads of them. Every
+write is passed on to the front end, which holds one weight write and sends it
+to all four tiles as operation 4 in an idle slot. Each tile keeps its own copy
+of the 16 x 2 weight table.
+
+A tile registers operation 4 on its edge 3 and writes both weights of the class
+on its edge 4. The operation reads and writes no SRAM word, so the bank
+pipeline and its forwarding treat it as idle. An update reads the weights of
+its class in the cycle after its own edge 3, so it uses the table as written by
+every operation 4 in an earlier slot. A tile takes a weight with bit 7 set as
+128, whatever bits 6:0 hold, although the front end sends only stored values.
+The tile's reset register sets every entry of its table to 128.
+
+In a slot with no descriptor the front end sends, in this order of priority, a
+pending error injection, a pending weight write, a held sweep operation, or
+idle.
+
+When a new weight counts
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Count as edge W the edge on which the front end performs a weight write, which
+is the edge that raises ``cfg_ready`` for it. The write goes out in the slot of
+the first edge u at or after W on which the front end samples no descriptor,
+after the post-reset clear, and no error injection is pending. Operation 4 is
+driven onto the tile ports on edge u+1.
+
+Every descriptor sampled before edge u is counted with the old weights of its
+class, and every descriptor sampled after edge u with the new ones. This holds
+in all four rows, because the four tiles receive the operation in the same
+slot. A descriptor already in flight when the write is made therefore keeps the
+old weights.
+
+Pending weight writes
+~~~~~~~~~~~~~~~~~~~~~
+
+A weight write is never refused. ``WEIGHT_STATUS.PENDING`` is set on edge W and
+cleared on edge u+1, when the write leaves the front end. While it is set,
+another weight write waits in the front end, which raises ``cfg_ready`` for it
+on edge u+2 at the earliest, so its APB access stays open until then. That write
+is then performed and goes out by the same rule.
+
+While the pipe leaves no idle slot, a pending write stays pending, the tiles
+keep counting with the old weights, and the APB access of a second weight
+write does not end. With at least one idle slot in every 21 consecutive slots,
+a weight write goes out within 42 cycles of its edge W, because at most one
+injection can take an idle slot ahead of it. A weight write sent during a
+sweep takes an idle slot from the sweep, which can move the end of the sweep
+by up to 21 cycles.
+
+A core reset sets every weight register and every tile's table to 128 and
+drops a pending weight write, so all copies agree when the post-reset clear
+ends. An APB reset alone leaves the weights as they are.
+
+Thresholds
+~~~~~~~~~~
+
+Each class C has the thresholds ``THRESH_BYTES_C`` and ``THRESH_PACKETS_C``. A
+threshold is a 19-bit normalized estimate whose bits 8:0 are zero, and a write
+keeps bits 18:9 of the value written. For a descriptor of class C, bytes are
+heavy when every row's byte estimate, as a 19-bit unsigned number, is at or
+above ``THRESH_BYTES_C``, and packets are heavy in the same way against
+``THRESH_PACKETS_C``. Only bits 18:9 of each estimate take part in the compare.
+``est_heavy`` is the OR of the two, and a report carries the class as in
+revision A0.
+
+To flag counts from X on, you write the normalized estimate of X. The flag is
+then raised from the value of that estimate with bits 8:0 cleared, which is X
+rounded down to a multiple of 512 below 16,384, and less than X / 16 below X
+above it.
+
+The reset threshold has bits 18:9 all ones, which only an estimate at exponent
+31 with a mantissa of 15,872 or more reaches. The reset threshold of revision
+A0 is reached only by the saturated estimate, so at their reset thresholds the
+two revisions differ only for those estimates.
+
+The revision A0 registers ``THRESH_BYTES`` and ``THRESH_PACKETS`` remain. A
+write to one of them sets that threshold in every class, and a read returns the
+threshold of class 0. Software written for revision A0 therefore sets all
+classes at once.
+
+The front end takes the two thresholds of a descriptor's class on the
+descriptor's edge 9, together with the row estimates. A threshold write
+performed on edge W, the edge that raises ``cfg_ready``, is used for every
+descriptor sampled on edge W-7 or later, and every descriptor sampled on edge
+W-8 or earlier is compared with the old value. A write to ``THRESH_BYTES`` or
+``THRESH_PACKETS`` changes all classes on the same edge.
+
+Pipeline and latency
+~~~~~~~~~~~~~~~~~~~~
+
+The weight lookup and the product sit ahead of the same-word loop, beside the
+SRAM read, and add no cycle. The stages that change are these.
+
+.. list-table:: Revision B0 pipeline, changes only
+   :header-rows: 1
+
+   * - Edge
+     - Register
+     - Level
+   * - 3
+     - update register, now with the class
+     - tile
+   * - 4
+     - SRAM read, and the product p of each bank from the weights of the class
+     - tile
+   * - 5
+     - read data and syndrome, and inc(e) of the weighted amount for every
+       exponent
+     - tile
+   * - 6
+     - corrected and forwarded word, with the three increment candidates, of
+       which inc(0) is aw
+     - tile
+   * - 9
+     - row estimates, and the thresholds of the descriptor's class
+     - front end
+
+The descriptor-to-return latency of revision B0 is 11 cycles, as in revision
+A0. The return is registered on edge 11 and the pipe samples it on edge 12,
+against the limit of 13.

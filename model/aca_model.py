@@ -201,6 +201,42 @@ def export_beats(data):
     return [(data >> (16 * j)) & 0xFFFF for j in range(WORD_BITS // 16)]
 
 
+# Revision B0 weighting
+
+WEIGHT_CLASSES = CLASS_MASK + 1
+WEIGHT_FULL = 128
+WEIGHT_RESET = WEIGHT_FULL << 8 | WEIGHT_FULL
+FRACTION_BITS = 7
+FRACTION_MASK = (1 << FRACTION_BITS) - 1
+THRESH_B0_DROPPED = 9
+THRESH_B0_MASK = ESTIMATE_MASK & ~((1 << THRESH_B0_DROPPED) - 1)
+THRESH_B0_RESET = THRESH_B0_MASK
+
+
+def stored_weight(field):
+    """Weight of an 8-bit field: any value with bit 7 set counts as 128."""
+    return WEIGHT_FULL if field & 0x80 else field & 0x7F
+
+
+def split_fraction(word):
+    """Fraction bits (fb, fp) of the byte and packet banks."""
+    return ((word >> 25) ^ word) & FRACTION_MASK, (word >> 9) & FRACTION_MASK
+
+
+def weighted_amount(amount, weight, fraction):
+    """a x w / 128, rounded up when the fraction bits are below the remainder."""
+    product = amount * stored_weight(weight)
+    return (product >> FRACTION_BITS) + ((fraction & FRACTION_MASK) < (product & FRACTION_MASK))
+
+
+def weighted_increment(amount, weight, exponent, compare, fraction):
+    """inc(e) of the weighted amount as one compare of {r[e-1:0], f} with the product."""
+    product = amount * stored_weight(weight)
+    width = exponent + FRACTION_BITS
+    random_value = (compare & ((1 << exponent) - 1)) << FRACTION_BITS | (fraction & FRACTION_MASK)
+    return (product >> width) + (random_value < (product & ((1 << width) - 1)))
+
+
 # Row tile
 
 class Bank:
@@ -240,12 +276,16 @@ class Tile:
 
     def update(self, slot, index, length, random_bits):
         """Return (ret_bytes, ret_packets, (corrected, uncorrectable))."""
+        return self._add(slot, index, length, 1, random_bits)
+
+    def _add(self, slot, index, byte_amount, packet_amount, random_bits):
         word, bucket = index >> 3, (index & 7) % BUCKETS_PER_WORD
         byte_compare, byte_round, packet_compare, packet_round = split_random(random_bits)
         byte_data, packet_data, event = self._read(word, slot)
 
-        byte_data, ret_bytes = update_word(byte_data, bucket, length, byte_compare, byte_round)
-        packet_data, ret_packets = update_word(packet_data, bucket, 1, packet_compare, packet_round)
+        byte_data, ret_bytes = update_word(byte_data, bucket, byte_amount, byte_compare, byte_round)
+        packet_data, ret_packets = update_word(packet_data, bucket, packet_amount, packet_compare,
+                                               packet_round)
 
         self.bytes.write(word, slot, byte_data)
         self.packets.write(word, slot, packet_data)
@@ -266,6 +306,25 @@ class Tile:
         return event
 
 
+class TileB0(Tile):
+    """One row of revision B0, with its own copy of the weight table."""
+
+    def __init__(self):
+        super().__init__()
+        self.byte_weights = [WEIGHT_FULL] * WEIGHT_CLASSES
+        self.packet_weights = [WEIGHT_FULL] * WEIGHT_CLASSES
+
+    def write_weights(self, cls, byte_weight, packet_weight):
+        self.byte_weights[cls] = byte_weight & 0xFF
+        self.packet_weights[cls] = packet_weight & 0xFF
+
+    def update(self, slot, index, length, random_bits, cls=0):
+        byte_fraction, packet_fraction = split_fraction(random_bits)
+        byte_amount = weighted_amount(length, self.byte_weights[cls], byte_fraction)
+        packet_amount = weighted_amount(1, self.packet_weights[cls], packet_fraction)
+        return self._add(slot, index, byte_amount, packet_amount, random_bits)
+
+
 # Whole block
 
 Lookup = collections.namedtuple(
@@ -274,6 +333,8 @@ Lookup = collections.namedtuple(
 
 class AcaModel:
     """Sunflower-ACA at operation level, one call per slot."""
+
+    tile_class = Tile
 
     def __init__(self, flag_lag=DEFAULT_FLAG_LAG, **config):
         self.flag_lag = flag_lag
@@ -287,7 +348,7 @@ class AcaModel:
         self.thresh_bytes = THRESH_RESET
         self.thresh_packets = THRESH_RESET
 
-        self.tiles = [Tile() for _ in range(ROWS)]
+        self.tiles = [self.tile_class() for _ in range(ROWS)]
         self.slot = 0
         self.sequence = 0
         self.last_ecc = [(False, False)] * ROWS
@@ -342,7 +403,7 @@ class AcaModel:
         returns = []
         events = []
         for tile, index, word in zip(self.tiles, indexes, words):
-            ret_bytes, ret_packets, event = tile.update(self.slot, index, length, word)
+            ret_bytes, ret_packets, event = self._row_update(tile, index, length, word, cls)
             returns.append((ret_bytes, ret_packets))
             events.append(event)
         self._count_ecc(events)
@@ -350,8 +411,7 @@ class AcaModel:
         # take minimum and heavy conditions
         est_bytes = min(ret[0] for ret in returns)
         est_packets = min(ret[1] for ret in returns)
-        bytes_heavy = est_bytes >= self.thresh_bytes
-        packets_heavy = est_packets >= self.thresh_packets
+        bytes_heavy, packets_heavy = self._heavy(est_bytes, est_packets, cls)
         if bytes_heavy or packets_heavy:
             self.lookups.append(Lookup(self.slot + self.flag_lag, self.flag_index(indexes),
                                        key, cls, bytes_heavy, packets_heavy))
@@ -430,6 +490,12 @@ class AcaModel:
 
     # internals
 
+    def _row_update(self, tile, index, length, word, cls):
+        return tile.update(self.slot, index, length, word)
+
+    def _heavy(self, est_bytes, est_packets, cls):
+        return est_bytes >= self.thresh_bytes, est_packets >= self.thresh_packets
+
     @staticmethod
     def _check_word(word):
         if not 0 <= word < WORDS:
@@ -471,6 +537,80 @@ class AcaModel:
         # set the flag, writing the whole word when it was not valid
         self.flag_words[word] = flags | 1 << bit
         self.flag_valid[word] = True
+
+
+class AcaModelB0(AcaModel):
+    """Revision B0: a weight and a threshold per class and counter kind."""
+
+    tile_class = TileB0
+
+    def reset(self):
+        super().reset()
+        self.weights = [WEIGHT_RESET] * WEIGHT_CLASSES
+        self.weight_queue = collections.deque()
+        self.class_thresh_bytes = [THRESH_B0_RESET] * WEIGHT_CLASSES
+        self.class_thresh_packets = [THRESH_B0_RESET] * WEIGHT_CLASSES
+
+    def configure(self, seeds=None, keys=None, thresh_bytes=None, thresh_packets=None):
+        """A threshold is one value for every class (THRESH_BYTES) or a list of 16."""
+        super().configure(seeds=seeds, keys=keys)
+        if thresh_bytes is not None:
+            self.class_thresh_bytes = self._per_class(thresh_bytes)
+        if thresh_packets is not None:
+            self.class_thresh_packets = self._per_class(thresh_packets)
+
+    def write_threshold(self, cls, thresh_bytes=None, thresh_packets=None):
+        """THRESH_BYTES_C and THRESH_PACKETS_C of one class."""
+        if thresh_bytes is not None:
+            self.class_thresh_bytes[cls] = thresh_bytes & THRESH_B0_MASK
+        if thresh_packets is not None:
+            self.class_thresh_packets[cls] = thresh_packets & THRESH_B0_MASK
+
+    @staticmethod
+    def _per_class(value):
+        values = [value] * WEIGHT_CLASSES if isinstance(value, int) else list(value)
+        if len(values) != WEIGHT_CLASSES:
+            raise ValueError("a threshold list needs one value per class")
+        return [v & THRESH_B0_MASK for v in values]
+
+    # weight registers and operation 4
+
+    def write_weight(self, cls, value):
+        """Write WEIGHT_C; the tiles take it in a later weight_slot()."""
+        if not 0 <= cls <= CLASS_MASK:
+            raise ValueError("class out of range")
+        byte_field = stored_weight(value & 0xFF)
+        packet_field = stored_weight(value >> 8 & 0xFF)
+        self.weights[cls] = packet_field << 8 | byte_field
+        self.weight_queue.append((cls, byte_field, packet_field))
+
+    def read_weight(self, cls):
+        return self.weights[cls]
+
+    @property
+    def weight_pending(self):
+        return bool(self.weight_queue)
+
+    def weight_slot(self):
+        """Send the oldest weight write to every tile; return (class, byte, packet)."""
+        if not self.weight_queue:
+            raise ValueError("no weight write pending")
+        sent = self.weight_queue.popleft()
+        for tile in self.tiles:
+            tile.write_weights(*sent)
+        self.last_ecc = [(False, False)] * ROWS
+        self._finish_slot()
+        return sent
+
+    # internals
+
+    def _row_update(self, tile, index, length, word, cls):
+        return tile.update(self.slot, index, length, word, cls)
+
+    def _heavy(self, est_bytes, est_packets, cls):
+        return ((est_bytes >> THRESH_B0_DROPPED) >= (self.class_thresh_bytes[cls] >> THRESH_B0_DROPPED),
+                (est_packets >> THRESH_B0_DROPPED)
+                >= (self.class_thresh_packets[cls] >> THRESH_B0_DROPPED))
 
 
 # Known-answer self-test
@@ -860,20 +1000,269 @@ class SelfTest:
         self.check("descriptors looking up after the clear report in the new epoch",
                    epochs == [1], str(epochs))
 
+
+    # revision B0
+
+    def test_b0_arithmetic(self):
+        print("revision B0 weighting")
+        good = True
+        for exponent in range(0, 6):
+            for _ in range(30):
+                amount = self.rng.choice((0, 1, 64, 1500, 16383, self.rng.randrange(16384)))
+                weight = self.rng.randrange(129)
+                high = self.rng.getrandbits(31 - exponent) << exponent
+                total = sum(weighted_increment(amount, weight, exponent, high | r, f)
+                            for r in range(1 << exponent) for f in range(1 << FRACTION_BITS))
+                good &= total == amount * weight
+        self.check("sum of weighted inc(e) over all r[e-1:0] and f equals a x w, e = 0 to 5", good)
+
+        good = True
+        for _ in range(20000):
+            amount = self.rng.randrange(16384)
+            weight = self.rng.getrandbits(8)
+            exponent = self.rng.randrange(32)
+            compare = self.rng.getrandbits(31)
+            fraction = self.rng.getrandbits(7)
+            good &= (weighted_increment(amount, weight, exponent, compare, fraction)
+                     == increment(weighted_amount(amount, weight, fraction), exponent, compare))
+        self.check("one compare of {r, f} equals A0's inc(e) of the rounded amount, 20000 cases", good)
+
+        largest = max(weighted_amount(a, w, f) - a for a in (0, 1, 2, 63, 64, 1500, 9216, 16382, 16383)
+                      for w in range(256) for f in (0, 1, 126, 127))
+        self.check("weighted amount never exceeds the amount, so stays below 2**14", largest <= 0)
+        self.check("weight 128 gives the amount itself",
+                   all(weighted_amount(a, 128, f) == a for a in range(0, 16384, 7) for f in (0, 127)))
+        self.check("weight 0 gives 0",
+                   all(weighted_amount(a, 0, f) == 0 for a in range(0, 16384, 7) for f in (0, 127)))
+        self.check("fields with bit 7 set count as 128",
+                   [stored_weight(v) for v in (0, 1, 127, 128, 129, 200, 255)]
+                   == [0, 1, 127, 128, 128, 128, 128])
+        self.check("fraction bits are w[31:25] xor w[6:0], and w[15:9]",
+                   split_fraction(0xFE00_FE00) == (0x7F, 0x7F) and split_fraction(0x01FF_0180) == (0, 0)
+                   and split_fraction(0x0000_007F) == (0x7F, 0))
+
+        # Count over every value of the random-word bits that the byte bank reads at
+        # exponents up to 7, with the other bits fixed.
+        good = True
+        for exponent in (0, 3, 7):
+            for amount, weight in ((1501, 64), (64, 1), (16383, 127), (1000, 128), (700, 0)):
+                rest = self.rng.getrandbits(32) & 0x01FF_FF80
+                total = 0
+                for low in range(1 << 7):
+                    for high in range(1 << 7):
+                        word = rest | high << 25 | low
+                        byte_fraction = split_fraction(word)[0]
+                        total += weighted_increment(amount, weight, exponent, word & 0x7FFFFFFF,
+                                                    byte_fraction)
+                good &= total == amount * weight << (7 - exponent)
+        self.check("byte bank: mean of inc(e) over the random word is a x w / (128 x 2**e), e = 0, 3, 7",
+                   good)
+
+        tile_a0 = Tile()
+        tile_b0 = TileB0()
+        tile_b0.write_weights(9, 0xC5, 0x80)
+        good = True
+        for slot in range(300):
+            index = self.rng.randrange(1 << 11)
+            length = self.rng.randrange(16384)
+            word = self.rng.getrandbits(32)
+            good &= tile_a0.update(slot, index, length, word) == tile_b0.update(slot, index, length, word, 9)
+        self.check("tile given weight 0xC5 counts as A0, 300 updates", good)
+
+    def random_operations(self, count, flows):
+        """Descriptors of a few flows mixed with idle slots, sweeps, injections and report reads."""
+        weights = [1.0 / (rank + 1) for rank in range(len(flows))]
+        operations = []
+        sweep_word = None
+        for _ in range(count):
+            roll = self.rng.random()
+            if sweep_word is not None and roll < 0.25:
+                operations.append(("sweep", sweep_word))
+                sweep_word = sweep_word + 1 if sweep_word < WORDS - 1 else None
+            elif roll < 0.30:
+                operations.append(("idle",))
+            elif roll < 0.31:
+                operations.append(("inject", self.rng.randrange(WORDS), self.rng.randrange(WORD_BITS),
+                                   self.rng.randrange(WORD_BITS)))
+            elif roll < 0.312 and sweep_word is None:
+                operations.append(("epoch",))
+                sweep_word = 0
+            elif roll < 0.33:
+                operations.append(("report",))
+            else:
+                key = self.rng.choices(flows, weights)[0]
+                length = self.rng.choice((64, 1518, 9216, 16383, self.rng.randrange(16384)))
+                operations.append(("descriptor", key, length, self.rng.randrange(16)))
+        return operations
+
+    @staticmethod
+    def play(model, operations):
+        """Run operations in slot order and return everything seen at the ports."""
+        seen = []
+        for operation in operations:
+            kind = operation[0]
+            if kind == "descriptor":
+                seen.append(model.descriptor(*operation[1:]))
+            elif kind == "idle":
+                model.idle()
+            elif kind == "sweep":
+                seen.append(tuple(model.sweep(operation[1])))
+            elif kind == "inject":
+                model.inject(*operation[1:])
+            elif kind == "epoch":
+                seen.append(model.end_epoch())
+            else:
+                seen.append(model.take_report_beat())
+        words = [(bank.stored, bank.newest) for tile in model.tiles for bank in (tile.bytes, tile.packets)]
+        return seen, (model.ecc_corrected, model.ecc_uncorrectable, model.rpt_status), words
+
+    def test_b0_equals_a0(self):
+        print("revision B0 at weight 128 against A0")
+        seeds = [self.rng.getrandbits(11) for _ in range(ROWS)]
+        keys = [self.rng.getrandbits(32) for _ in range(ROWS)]
+        flows = [self.rng.getrandbits(KEY_BITS) for _ in range(24)]
+        thresholds = dict(thresh_bytes=normalize(300_000 >> 5, 5) & THRESH_B0_MASK,
+                          thresh_packets=1 << THRESH_B0_DROPPED)
+        operations = self.random_operations(4000, flows)
+        a0 = self.play(AcaModel(seeds=seeds, keys=keys, **thresholds), operations)
+        heavy = sum(1 for result in a0[0] if isinstance(result, tuple) and len(result) == 3 and result[2])
+        sweeps = sum(1 for operation in operations if operation[0] == "sweep")
+        print(f"  trace: {len(operations)} slots, {sweeps} sweeps, {heavy} heavy returns,"
+              f" ECC and report status {a0[1]}")
+
+        b0 = self.play(AcaModelB0(seeds=seeds, keys=keys, **thresholds), operations)
+        self.check("reset weights: every return, sweep packet, report and word equals A0",
+                   b0 == a0 and heavy > 0 and sweeps > 0)
+
+        model = AcaModelB0(seeds=seeds, keys=keys, **thresholds)
+        for cls in range(WEIGHT_CLASSES):
+            model.write_weight(cls, 0xFFFF)
+        stored = {model.read_weight(cls) for cls in range(WEIGHT_CLASSES)}
+        while model.weight_pending:
+            model.weight_slot()
+        b0_written = self.play(model, operations)
+        self.check("weights written as 255 read 128 and count as A0 on the same trace",
+                   stored == {0x8080} and b0_written == a0)
+
+    def test_b0_weights(self):
+        print("revision B0 weights")
+        model = AcaModelB0(seeds=(0x101, 0x202, 0x303, 0x404), keys=(11, 22, 33, 44))
+        self.check("weights reset to 128 and nothing is pending",
+                   all(model.read_weight(c) == WEIGHT_RESET for c in range(16)) and not model.weight_pending)
+        for value, expected in ((0xFFFF, 0x8080), (0x81FF, 0x8080), (0x7F80, 0x7F80), (0x0100, 0x0100),
+                                (0xABCD_4021, 0x4021)):
+            model.write_weight(3, value)
+            self.check(f"write 0x{value:x} reads 0x{expected:04x}", model.read_weight(3) == expected)
+        while model.weight_pending:
+            model.weight_slot()
+        self.check("tiles hold the last write", all(
+            (tile.byte_weights[3], tile.packet_weights[3]) == (0x21, 0x40) for tile in model.tiles))
+
+        model = AcaModelB0(seeds=(0x101, 0x202, 0x303, 0x404), keys=(11, 22, 33, 44))
+        model.write_weight(5, 0x0000)
+        model.weight_slot()
+        flows = [self.rng.getrandbits(KEY_BITS) for _ in range(50)]
+        unchanged = True
+        zero = True
+        for _ in range(2000):
+            key = self.rng.choice(flows)
+            words = model.row_indexes(key)
+            before = [(tile.bytes.newest[i >> 3], tile.packets.newest[i >> 3])
+                      for tile, i in zip(model.tiles, words)]
+            cls = self.rng.choice((5, 5, 5, 2))
+            est = model.descriptor(key, self.rng.choice((64, 16383, self.rng.randrange(16384))), cls)
+            after = [(tile.bytes.newest[i >> 3], tile.packets.newest[i >> 3])
+                     for tile, i in zip(model.tiles, words)]
+            if cls == 5:
+                unchanged &= before == after
+            zero &= cls != 5 or before != [(0, 0)] * ROWS or est[:2] == (0, 0)
+        self.check("weight 0 never counts: class-5 updates leave every word as it was, 2000 descriptors",
+                   unchanged and zero)
+
+        counts = {}
+        samples = 10000
+        for weight in (128, 64):
+            model = AcaModelB0(seeds=(0x155, 0x2AA, 0x0F0, 0x70F),
+                               keys=(0x9E3779B9, 0x7F4A7C15, 0x85EBCA6B, 0xC2B2AE35))
+            model.write_weight(7, weight << 8 | weight)
+            model.weight_slot()
+            key = 0x1234_5678_9ABC
+            for _ in range(samples):
+                est = model.descriptor(key, 1501, 7)
+            indexes = model.row_indexes(key)
+            rows = []
+            for tile, index in zip(model.tiles, indexes):
+                bytes_word = unpack(tile.bytes.newest[index >> 3])
+                packets_word = unpack(tile.packets.newest[index >> 3])
+                bucket = (index & 7) % BUCKETS_PER_WORD
+                rows.append((bytes_word[0][bucket] << bytes_word[1],
+                             packets_word[0][bucket] << packets_word[1]))
+            counts[weight] = rows
+        packets = [row[1] for row in counts[64]]
+        byte_ratios = [half[0] / full[0] for half, full in zip(counts[64], counts[128])]
+        spread = 4 * (samples * 0.25) ** 0.5
+        self.check(f"weight 64 counts about half: packets {packets} of {samples},"
+                   f" within {spread:.0f} of {samples // 2}",
+                   all(abs(p - samples / 2) <= spread for p in packets)
+                   and all(row[1] == samples for row in counts[128]))
+        self.check("weight 64 bytes against weight 128: ratios "
+                   + " ".join(f"{r:.4f}" for r in byte_ratios),
+                   all(abs(r - 750.5 / 1501) < 0.02 for r in byte_ratios))
+
+        model = AcaModelB0(seeds=(9, 8, 7, 6), keys=(5, 4, 3, 2))
+        key = 0xFEED
+        first = model.descriptor(key, 1000, 4)
+        model.write_weight(4, 0x0000)
+        pending = model.weight_pending
+        second = model.descriptor(key, 1000, 4)
+        sent = model.weight_slot()
+        third = model.descriptor(key, 1000, 4)
+        self.check("updates before the weight slot use the old weight, later ones the new",
+                   (first[0], second[0], third[0]) == (1000, 2000, 2000) and pending
+                   and sent == (4, 0, 0) and not model.weight_pending)
+
+    def test_b0_thresholds(self):
+        print("revision B0 thresholds")
+        model = AcaModelB0(seeds=(1, 2, 3, 4), keys=(9, 9, 9, 9))
+        self.check("thresholds reset to 0x7FE00 in every class",
+                   set(model.class_thresh_bytes + model.class_thresh_packets) == {0x7FE00})
+        model.write_threshold(1, thresh_bytes=5000, thresh_packets=0x7FFFF)
+        self.check("a threshold keeps bits 18:9 only",
+                   (model.class_thresh_bytes[1], model.class_thresh_packets[1]) == (4608, 0x7FE00))
+        heavy = [model.descriptor(0xC1, 1000, 1)[2] for _ in range(6)]
+        other = [model.descriptor(0xC2, 1000, 2)[2] for _ in range(6)]
+        self.check("class 1 is heavy from 4,608 bytes on, class 2 never",
+                   heavy == [0, 0, 0, 0, 1, 1] and other == [0] * 6, f"{heavy} {other}")
+        model.configure(thresh_packets=0x1FF)
+        flagged = model.descriptor(0xC3, 64, 9)[2]
+        self.check("one value for every class sets the packet threshold of class 9 to 0",
+                   model.class_thresh_packets == [0] * 16 and flagged == 1)
+
     def run(self):
         for test in (self.test_known_values, self.test_crc, self.test_random, self.test_secded,
                      self.test_increment, self.test_word, self.test_bank_wiring, self.test_exact_counts,
-                     self.test_forwarding, self.test_sweep, self.test_reports):
+                     self.test_forwarding, self.test_sweep, self.test_reports, self.test_b0_arithmetic,
+                     self.test_b0_equals_a0, self.test_b0_weights, self.test_b0_thresholds):
             test()
         print(f"self-test {'passed' if not self.failures else 'FAILED'}"
               f" ({self.failures} failures)")
         return self.failures == 0
 
 
+def broken_weighted_amount(amount, weight, fraction):
+    """The rejected scale (w + 1) / 256, for a self-test that must fail."""
+    product = amount * (stored_weight(weight) + 1)
+    return (product >> 8) + ((fraction << 1) < (product & 0xFF))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--self-test", action="store_true", help="run the known-answer self-test")
+    parser.add_argument("--broken-scale", action="store_true",
+                        help="run the self-test with the scale (w + 1) / 256, which must fail")
     args = parser.parse_args()
+    if args.broken_scale:
+        globals()["weighted_amount"] = broken_weighted_amount
     if args.self_test:
         return 0 if SelfTest().run() else 1
     parser.print_help()
