@@ -209,3 +209,81 @@ Findings during implementation
      - The front end holds one sweep operation in a register loaded straight
        from the ports.
      - placed timing of the front end (run frontend-2)
+
+Review of revision B0
+---------------------
+
+Revision B0 changes the architecture, so its plan was reviewed in the same way
+before its RTL was written, with only the requirements, the revision A0
+specification and the B0 plan. The cases worked were the weighted increment at
+the largest length and weight, weight changes under traffic, a class whose
+weight is 0, the thresholds, the loop's timing with the multiply ahead of it
+and the 55% utilization in the A0 outline. The increment, the rounding, the
+switch of every row on the same descriptor, weight 0, the stage timing and the
+utilization (tile 53.1%, front end 54.1% by estimate) showed no fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - Operation 4 drives ``upd_op[2]``, which the A0 top SDC holds at 0 by
+       case analysis in both modes, so the front end's run to the tiles on
+       that bit would go untimed in B0.
+     - medium
+     - The B0 constraints drop the case analysis on ``upd_op[2]``.
+     - B0 top sign-off, slack and constrained checks
+   * - B2
+     - With one idle slot in 21 and weight writes ahead of the sweep, 30
+       weight writes during one sweep move its end to edge 6,006, past the
+       6,000 cycles of the requirements.
+     - medium
+     - A held sweep operation goes ahead of a weight write, so weight writes
+       never lengthen a sweep. A weight write waits for the first idle slot
+       with no injection or sweep operation held.
+     - B0 bench, weight writes during a sweep
+   * - B3
+     - An APB reset alone while a second weight write is held in the front
+       end. The held write could be performed after the reset, and its
+       ``cfg_ready`` could end the first access that follows the reset.
+     - medium
+     - The top withdraws ``cfg_valid`` on the synchronized APB reset, and the
+       front end performs a held write only while ``cfg_valid`` is still high,
+       so an abandoned write is performed nowhere.
+     - B0 bench, APB reset during a held weight write
+   * - B4
+     - The weight and threshold tables are clock gated per class with write
+       enables only, so their synchronous reset never sees a clock edge and
+       the tables keep their power-up values.
+     - medium
+     - The partition's reset is ORed into every new gate's enable.
+     - four-state check of B0, reset values read back by the B0 bench
+   * - B5
+     - A tile given a byte weight of 0x81 by operation 4 multiplies by 129,
+       and at a = 16,383 the product overflows the 21-bit sum, so the
+       increment is about 126 instead of 16,383.
+     - low
+     - The tile stores a weight with bit 7 set as 128.
+     - B0 bench, weights 129, 200 and 255
+   * - B6
+     - Thresholds narrowed to bits 18:9 change the heavy flag of an A0
+       workload whose threshold has bits 8:0 set (1,000 is taken as 512), so
+       weight 128 would not give A0's returns bit for bit.
+     - low
+     - The A0 threshold registers keep their full 19 bits and their compare.
+       Each class and kind adds a threshold on bits 18:9, reset to 0, and a
+       descriptor is heavy for a kind only when both compares hold.
+     - B0 bench, A0 runs at reset weights and thresholds
+   * - B7
+     - The A0 rule that a register write counts from the descriptor sampled
+       after the core side performs it contradicts the B0 rules for weights
+       and thresholds.
+     - low
+     - The B0 interface limits that rule to the registers of revision A0 and
+       gives the B0 rules for weights and thresholds.
+     - B0 bench, threshold writes in mid traffic
