@@ -229,8 +229,10 @@ ir-spread-self-test:
 ir-map:
 	python3 scripts/ir_map.py $(BUILD)/signoff/aca_top/ir --png $(BUILD)/ir_spread/ir_map.png
 
-# Hand-off views of a level: GDS, LEF, Liberty at each corner, netlist, parasitics and the constraints of both modes
-handoff_views = 6_final.gds 6_final.v 6_final.spef $(1).lef $(1)_slow.lib $(1)_typical.lib $(1)_fast.lib
+# Hand-off views of a level: routed database and DEF, GDS, LEF, Liberty at each corner, netlist, parasitics and the
+# constraints of both modes. The kit's extraction rules hold one RC corner, so one SPEF serves every timing corner.
+handoff_views = 6_final.odb 6_final.def 6_final.gds 6_final.v 6_final.spef $(1).lef $(1)_slow.lib $(1)_typical.lib \
+  $(1)_fast.lib
 .PHONY: handoff $(foreach level,$(LEVELS),handoff-$(level))
 
 handoff: $(foreach level,$(LEVELS),handoff-$(level))

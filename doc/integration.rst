@@ -424,14 +424,16 @@ Views
 -----
 
 ``make handoff`` collects the views of every level under
-``build/handoff/LEVEL/``, and each level is delivered in the same set. The
-routed database (``6_final.odb``) and the DEF stay in ``build/LEVEL/``.
+``build/handoff/LEVEL/``, and each level is delivered in the same set.
 
 .. list-table::
    :header-rows: 1
 
    * - File
      - Contents
+   * - ``6_final.odb``, ``6_final.def``
+     - routed database and its DEF, without the router's patch wires, which
+       extraction drops
    * - ``6_final.gds``
      - layout, with the partitions' layouts merged into the top's
    * - ``LEVEL.lef``
@@ -443,8 +445,8 @@ routed database (``6_final.odb``) and the DEF stay in ``build/LEVEL/``.
      - netlist without fill, decap and taps, in which the top instantiates the
        partitions
    * - ``6_final.spef``
-     - parasitics of the level alone, extracted once with the platform's
-       rules and used at every corner
+     - parasitics of the level alone, extracted with the platform's rules,
+       which hold one RC corner, so the same file serves SS, TT and FF
    * - ``constraints/func/LEVEL.sdc``, ``constraints/shift/LEVEL.sdc``
      - SDCs of the functional and shift modes
    * - ``constraints/shared.sdc``, ``constraints/sram.sdc``
