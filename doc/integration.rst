@@ -432,8 +432,8 @@ Views
    * - File
      - Contents
    * - ``6_final.odb``, ``6_final.def``
-     - routed database and its DEF, without the router's patch wires, which
-       extraction drops
+     - routed database and its DEF, written ahead of extraction so that they
+       keep the router's patch wires
    * - ``6_final.gds``
      - layout, with the partitions' layouts merged into the top's
    * - ``LEVEL.lef``
