@@ -42,11 +42,98 @@ foreach level {aca_tile aca_frontend aca_top} {
 }
 link_design aca_top
 
-# Annotate the top's nets and each partition copy's own
-read_spef [need $build/aca_top/6_final.spef]
-foreach {instance level} $instances {
-  read_spef -path $instance [need $build/$level/6_final.spef]
+# Read a SPEF whole, which must count capacitance in pF
+proc read_text {path} {
+  set channel [open [need $path]]
+  set text [read $channel]
+  close $channel
+  if {![regexp -line {^\*C_UNIT 1 PF$} $text]} {
+    fail "$path does not give capacitance in pF"
+  }
+  return $text
 }
+
+# Map each net of a SPEF to its total capacitance, under the netlist's name of the net
+proc spef_capacitance {text} {
+  set names {}
+  foreach {match key name} [regexp -all -inline -line {^(\*\d+) (\S+)$} $text] {
+    dict set names $key $name
+  }
+  set totals {}
+  foreach {match name total} [regexp -all -inline -line {^\*D_NET (\S+) (\S+)} $text] {
+    if {[dict exists $names $name]} {
+      set name [dict get $names $name]
+    }
+    dict set totals [string map {\\ ""} $name] $total
+  }
+  return $totals
+}
+
+# Move each coupling capacitor on a port node of the net to ground on that node
+# OpenSTA drops these when the SPEF is read with -path, which left 585 nets across the partition
+# pins of top-route-2 short of 41.9 fF. read_spef grounds every coupling capacitor at a factor of 1,
+# so the copy times exactly as the extraction does.
+proc ground_port_couplings {text} {
+  set moved 0
+  set blocks {}
+  foreach block [split [string map [list "\n*D_NET " \x01] $text] \x01] {
+    if {[string first "\n*P " $block] < 0} {
+      lappend blocks $block
+      continue
+    }
+    set ports {}
+    set section ""
+    set lines {}
+    foreach line [split $block \n] {
+      if {[string match {\*P *} $line]} {
+        dict set ports [lindex [split $line " "] 1] 1
+      } elseif {[string match {\*CAP*} $line]} {
+        set section cap
+      } elseif {[string match {\**} $line]} {
+        set section ""
+      } elseif {$section eq "cap"} {
+        set fields [split $line " "]
+        if {[llength $fields] == 4} {
+          lassign $fields id first second value
+          foreach node [list $first $second] {
+            if {[dict exists $ports $node]} {
+              set line "$id $node $value"
+              incr moved
+              break
+            }
+          }
+        }
+      }
+      lappend lines $line
+    }
+    lappend blocks [join $lines \n]
+  }
+  return [list $moved [join $blocks "\n*D_NET "]]
+}
+
+# Annotate the top's nets first, so that each partition copy's port nets join them at its pins
+set text [read_text $build/aca_top/6_final.spef]
+set extracted [spef_capacitance $text]
+read_spef $build/aca_top/6_final.spef
+foreach level {aca_tile aca_frontend} {
+  set text [read_text $build/$level/6_final.spef]
+  dict set level_totals $level [spef_capacitance $text]
+  lassign [ground_port_couplings $text] moved text
+  set copy $out_dir/${mode}_${corner}_$level.spef
+  set channel [open $copy w]
+  puts -nonewline $channel $text
+  close $channel
+  dict set copies $level $copy
+  puts "flat: $level, $moved coupling capacitors on port nodes grounded"
+}
+unset text
+foreach {instance level} $instances {
+  read_spef -path $instance [dict get $copies $level]
+  dict for {name total} [dict get $level_totals $level] {
+    dict set extracted $instance/$name $total
+  }
+}
+file delete {*}[dict values $copies]
 puts "flat: netlists and parasitics read"
 
 # Read the top's constraints of the mode on the built tree
@@ -54,12 +141,148 @@ set ::clock_tree_built 1
 read_sdc [need $project_root/constraints/$mode/aca_top.sdc]
 set_propagated_clock [all_clocks]
 
-# Check that every path is constrained and every load annotated
+# Start the report
 set report $out_dir/${mode}_$corner.txt
 set channel [open $report w]
 puts $channel "Flat timing of aca_top, $mode mode, corner $corner"
 close $channel
-report_parasitic_annotation >> $report
+
+# Count the leaf loads and output ports on the whole net of a pin, across the hierarchy
+proc load_count {pin} {
+  set count 0
+  set pins [$pin connected_pin_iterator]
+  while {[$pins has_next]} {
+    set other [$pins next]
+    if {[$other is_load] && ([$other is_leaf] || [$other is_top_level_port])} {
+      incr count
+    }
+  }
+  $pins finish
+  return $count
+}
+
+# Name the first few of a list
+proc some {names} {
+  set shown [join [lrange $names 0 4] ", "]
+  if {[llength $names] > 5} {
+    append shown " and [expr {[llength $names] - 5}] more"
+  }
+  return $shown
+}
+
+# Read the drivers that the reader left without parasitics, whole or in part
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+set unannotated {}
+set partial {}
+set counts {}
+set section ""
+foreach line [split [string trimright $annotation \n] \n] {
+  if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers\.$} $line -> count kind]} {
+    set section [expr {$kind eq "unannotated" ? "unannotated" : "partial"}]
+    dict set counts $section $count
+  } elseif {$section ne "" && [regexp {^ (\S+)$} $line -> name]} {
+    lappend $section $name
+  } elseif {$section eq "partial" && [regexp {^  \S+$} $line]} {
+    continue
+  } else {
+    fail "unparsed line of the parasitic annotation report: $line"
+  }
+}
+if {[dict size $counts] != 2 || [dict get $counts unannotated] != [llength $unannotated] ||
+    [dict get $counts partial] != [llength $partial]} {
+  fail "parasitic annotation report does not list the drivers it counts"
+}
+
+# Sort the unannotated drivers into those with loads and those without
+set unloaded {}
+set loaded {}
+foreach name $unannotated {
+  set pin [get_pins -quiet $name]
+  if {$pin eq "" && [get_ports -quiet $name] ne ""} {
+    set pin [sta::get_port_pin_arg driver $name error]
+  }
+  if {$pin eq ""} {
+    fail "unannotated driver $name is not in the netlist"
+  }
+  if {[load_count $pin]} {
+    lappend loaded $name
+  } else {
+    lappend unloaded $name
+  }
+}
+
+# Compare each net's wire capacitance with the sum of its extracted parts at every level
+set scene [sta::cmd_scene]
+set parts {}
+set found {}
+set annotated {}
+foreach net [get_nets -hierarchical *] {
+  set name [get_full_name $net]
+  set top_name [get_full_name [$net highest_connected_net]]
+  if {[dict exists $extracted $name]} {
+    dict set found $name 1
+    set sum [expr {[dict exists $parts $top_name] ? [dict get $parts $top_name] : 0.0}]
+    dict set parts $top_name [expr {$sum + [dict get $extracted $name]}]
+  }
+  if {$top_name eq $name} {
+    dict set annotated $name [list [expr {[$net wire_capacitance $scene max] * 1e12}] \
+      [expr {[$net pin_capacitance $scene max] * 1e12}]]
+  }
+}
+set foreign [lmap name [dict keys $extracted] {expr {[dict exists $found $name] ? [continue] : $name}}]
+set short {}
+set extracted_total 0.0
+set annotated_total 0.0
+dict for {name capacitances} $annotated {
+  lassign $capacitances capacitance pin_capacitance
+  set expected [expr {[dict exists $parts $name] ? [dict get $parts $name] : 0.0}]
+  set extracted_total [expr {$extracted_total + $expected}]
+  set annotated_total [expr {$annotated_total + $capacitance}]
+
+  # Allow for the single-precision sums of OpenSTA, which are 0.01 fF off on the tile's tie net to 512 macro pins
+  if {abs($capacitance - $expected) > 1e-5 * ($expected + $pin_capacitance) + 1e-7} {
+    lappend short [format "%s (%.4f fF of %.4f)" $name [expr {$capacitance * 1e3}] [expr {$expected * 1e3}]]
+  }
+}
+
+# Write the findings, then stop on any loaded net without its parasitics
+set channel [open $report a]
+puts $channel "\nParasitic annotation"
+puts $channel [format "%-44s %8d" "drivers without parasitics" [llength $unannotated]]
+puts $channel [format "%-44s %8d" "  of them with no load" [llength $unloaded]]
+puts $channel [format "%-44s %8d" "  of them with a load" [llength $loaded]]
+puts $channel [format "%-44s %8d" "drivers with some loads unannotated" [llength $partial]]
+puts $channel [format "%-44s %8d" "extracted nets not in the netlist" [llength $foreign]]
+puts $channel [format "%-44s %8d" "nets whose capacitance differs from the SPEF" [llength $short]]
+puts $channel [format "%-44s %12.6f" "wire capacitance annotated (pF)" $annotated_total]
+puts $channel [format "%-44s %12.6f" "wire capacitance extracted (pF)" $extracted_total]
+foreach {title names} [list "Drivers with no load, left without parasitics" $unloaded \
+    "Loaded drivers without parasitics" $loaded "Drivers with some loads unannotated" $partial \
+    "Extracted nets not in the netlist" $foreign "Nets whose capacitance differs from the SPEF" $short] {
+  if {[llength $names]} {
+    puts $channel "\n$title\n  [join $names "\n  "]"
+  }
+}
+close $channel
+puts [format "flat: wire capacitance %.6f pF annotated of %.6f pF extracted" $annotated_total $extracted_total]
+puts "flat: [llength $unloaded] drivers have no load and no parasitics ([some $unloaded])"
+set misses 0
+foreach {what names} [list "loaded drivers without parasitics" $loaded \
+    "drivers with some loads unannotated" $partial "extracted nets not in the netlist" $foreign \
+    "nets whose capacitance differs from the SPEF" $short] {
+  if {[llength $names]} {
+    puts "flat: [llength $names] $what: [some $names]"
+    incr misses
+  }
+}
+if {$misses} {
+  fail "parasitics incomplete, see $report"
+}
+puts "flat: every loaded net carries its parasitics"
+
+# Check that every path is constrained
 check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops >> $report
 
 # Worst slack of each check
