@@ -55,3 +55,5 @@ top-route-3,aca_top,route,,,,,stopped after pass 2 (1074),,
 top-route-4,aca_top,place,36.3,0.0,14.7,,,,
 top-route-4,aca_top,cts,9.9,0.0,11.8,,,,
 top-route-4,aca_top,grt,5.6,0.0,12.0,0,,40669,
+top-route-4,aca_top,route,,,,0,0,40669,
+top-route-4,aca_top,signoff,9.5,0.0,9.0,0,0,2589,

@@ -136,9 +136,32 @@ foreach {instance level} $instances {
 file delete {*}[dict values $copies]
 puts "flat: netlists and parasitics read"
 
+# Count the port budgets from the top's own registers, as the top's sign-off does
+# With the partitions as macros, the budgets' mean clock arrival leaves their registers out. Flat, they would
+# join it and move the reference about 60 ps earlier, so the procedures that the SDC sources are narrowed
+# to the top's registers as soon as it has sourced them.
+proc narrow_to_top_registers {command code result operation} {
+  if {![string match "*sdc.tcl*" $command] || [info commands ::clock_arrival::all_latencies] ne ""} return
+  rename ::clock_arrival::latencies ::clock_arrival::all_latencies
+  proc ::clock_arrival::latencies {args} {
+    dict map {clock pins} [::clock_arrival::all_latencies {*}$args] {
+      dict filter $pins script {pin corners} {
+        expr {![regexp {^(u_tile[0-3]|u_frontend)/} [sta::get_full_name $pin]]}
+      }
+    }
+  }
+  puts "flat: port budgets count from the top's own registers"
+}
+trace add execution source leave narrow_to_top_registers
+
 # Read the top's constraints of the mode on the built tree
 set ::clock_tree_built 1
 read_sdc [need $project_root/constraints/$mode/aca_top.sdc]
+trace remove execution source leave narrow_to_top_registers
+if {[info commands ::clock_arrival::all_latencies] eq ""} {
+  puts "flat: FAIL the top's constraints never sourced the port budget procedures"
+  exit 1
+}
 set_propagated_clock [all_clocks]
 
 # Start the report
@@ -321,6 +344,7 @@ proc register_clock_pin {pin} {
 }
 
 sta::worst_slack_cmd max
+set extreme_lines {}
 set skew_lines [list [format "%-11s %-8s %6s %10s %10s %10s %10s %8s" partition clock registers earliest_ps latest_ps inside_ps outside_ps skew_ps]]
 set skew_misses 0
 foreach {instance level} $instances {
@@ -349,7 +373,7 @@ foreach {instance level} $instances {
       set found [clock_arrival_ps $clock_pin]
       if {$found eq ""} continue
       lassign $found clock time
-      dict lappend by_clock $clock [list $side $time]
+      dict lappend by_clock $clock [list $side $time $pin_name]
     }
   }
   dict for {clock entries} $by_clock {
@@ -363,6 +387,9 @@ foreach {instance level} $instances {
     set outside_mean [expr {[llength $outside_times] ? [tcl::mathop::+ {*}$outside_times] / [llength $outside_times] : 0.0}]
     lappend skew_lines [format "%-11s %-8s %6d %10.1f %10.1f %10.1f %10.1f %8.1f" $instance $clock [llength $times] \
       $earliest $latest $inside_mean $outside_mean $skew]
+    set ranked [lsort -real -index 1 $entries]
+    lappend extreme_lines [format "%-11s earliest %s (%s), latest %s (%s)" $instance \
+      [lindex $ranked 0 2] [lindex $ranked 0 0] [lindex $ranked end 2] [lindex $ranked end 0]]
     if {$skew > $skew_limit} {
       incr skew_misses
     }
@@ -374,6 +401,7 @@ foreach {instance level} $instances {
 set channel [open $report a]
 puts $channel "\nClock arrival at the registers on the paths through each partition's ports (limit $skew_limit ps)"
 puts $channel [join $skew_lines "\n"]
+puts $channel [join $extreme_lines "\n"]
 close $channel
 puts "flat: port registers across the partition boundaries\n[join $skew_lines "\n"]"
 

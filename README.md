@@ -19,22 +19,28 @@ is cut out. `runs/aca_top_routed.png` shows the whole GDS.
 
 ## Status
 
-Revision A0 has been through its first full pass, and its RTL is frozen (see
-below). The row tile and the front end are signed off: the `signoff run` of
-each gives `SIGNOFF PASS` (runs tile-route-3 and frontend-route-2, 28 and 27
-checks). The top level is routed to GDS with no violation and its whole
-`signoff run` was made (run top-route-2 at commit 5dfabc5): it fails on
-one hold path, one removal check in shift mode, the port-register skew of the
-epoch tick register, the static IR drop and the V6 spacing of the top grid's
-vias, so the design is not signed off.
-The open items are listed below and in `signoff/pending`. The next top run,
-top-route-3, has the first fixes for them in the scripts (the top's cells held
-in its rows, a cut pitch on the grid's stacked vias, the shift SDC's reset
-exception) and has reached global routing with setup +6.0 ps at SS and hold
-+12.0 ps at FF; it has no sign-off figure yet. Continuous integration
-(`bash .ci/run`) passes in a fresh clone at commit 6687888 (20 minutes). The
-SDCs set no slew limit on clock paths, so the clock-pin slew is judged by the
-sign-off's own clock check alone.
+Revision A0's RTL is frozen (see below). The row tile and the front end are
+signed off: the `signoff run` of each gives `SIGNOFF PASS` (runs tile-route-3
+and frontend-route-2, 28 and 27 checks). The top level is routed to GDS, and
+its last whole `signoff run` (run top-route-4, commit a411a49) passes 24
+checks, hold, port skew, DRC and LVS among them. It fails on two slew pins at
+the inputs of the buffers on `u_tile3`'s sweep-data bits 14 and 15, and its IR
+drop of 2.30% is listed as a fault of the tool's model (a `tool:` row in
+`signoff/pending`, with the own check `make ir-spread` at 0.33% standing in),
+so the design is not signed off. Run top-route-5, which repairs long nets with
+a slew margin at the tree stage, is being routed; it has no sign-off figure
+yet. The flat timing meets setup and hold in both modes, and fails only on the
+front end's boundary clock spread (31.8 ps against 30).
+
+Revision B0 (per-class weighted counting) is specified, its plan has been
+through its design review (`doc/design_review.rst`), its reference model and
+Murphi model run, and the make rules that build it from patches in `eco/` on a
+copy of the committed tree are in place. Its RTL and bench patches are not yet
+committed, so B0 has no netlist, layout or sign-off figure.
+
+Continuous integration (`bash .ci/run`) last passed in a fresh clone at
+commit 6687888 (20 minutes). The SDCs set no slew limit on clock paths, so the
+clock-pin slew is judged by the sign-off's own clock check alone.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -45,32 +51,32 @@ sign-off's own clock check alone.
 | Hold, tile, routed, FF | 8 ps uncertainty | +7.9 ps func, +7.4 ps shift | tile-route-3 | met |
 | Core clock, front end, routed, setup at SS | 0.8 ns | WNS +0.1 ps after the swap ECO | frontend-route-2 | met |
 | Hold, front end, routed, FF | 8 ps uncertainty | +7.2 ps func, +8.6 ps shift | frontend-route-2 | met |
-| Core clock, top, routed, setup at SS | 0.8 ns | WNS +12.4 ps after the swap ECO; flat +0.5 ps | top-route-2 | met |
-| Hold, top, routed, FF | 8 ps uncertainty | -7.8 ps func and shift (1 scan link); flat -7.8 ps func, -3.9 ps shift | top-route-2 | open |
-| Port-register skew at the top | 40 ps from the mean | 58.6 ps at the epoch tick register | top-route-2 | open |
-| Top clock tree across partition boundaries | 30 ps | port registers of each boundary within 39 to 86 ps (flat, SS) | top-route-2 | open |
+| Core clock, top, routed, setup at SS | 0.8 ns | WNS +9.5 ps; flat +0.5 ps | top-route-4 | met |
+| Hold, top, routed, FF | 8 ps uncertainty | +9.0 ps; flat +7.6 ps func, +8.6 ps shift (+13.7 ps at SS) | top-route-4 | met |
+| Port-register skew at the top | 40 ps from the mean | passes (epoch tick register +27 ps at global route) | top-route-4 | met |
+| Top clock tree across partition boundaries | 30 ps | tiles 23.4 to 27.4 ps, front end 31.8 ps (flat, SS); all within 30 at FF | top-route-4 | open at the front end |
 | SLVT share per partition | 25% at most | tile 0.6%, front end 2.1% (final databases) | tile-route-3, frontend-route-2 | met |
 | Utilization of the final partitions | | tile 55.6%, front end 61.2% of the core, cells and SRAMs without fill | tile-route-3, frontend-route-2 | reported |
 | Static IR drop, partition share | 1% | passes in both partitions' runs | tile-route-3, frontend-route-2 | met (estimate: SRAM power as stated) |
-| Static IR drop, top share | 2% | 5.87% VDD, 5.50% VSS (each partition drawn at one node) | top-route-2 | open |
-| DRC and LVS | no marker beyond a stock block's | tile and front end pass; top 17,483 V6 spacing markers in its grid's via arrays (the other judged rules pass), LVS passes | tile-route-3, frontend-route-2, top-route-2 | open at the top |
+| Static IR drop, top share | 2% | sign-off 2.30% VDD, 2.01% VSS with each partition drawn at its straps' centres; 0.33% and 0.22% with the current spread over the straps (`make ir-spread`) | top-route-4 | open (`tool:` row) |
+| DRC and LVS | no marker beyond a stock block's | pass at every level | tile-route-3, frontend-route-2, top-route-4 | met |
 | Partition utilization at RTL freeze | 51% | tile 51.2%, front end 51.0% | synthesis of the frozen RTL | met |
 | Top channels | 10 um at most | 9.72 um and 8.1 um | floorplan check | met |
 | Cells | about 117,000 planned | 83,039 (4 x 14,502 + 12,720 + 12,311) synthesized | synthesis of the frozen RTL | below plan; see below |
 | Coverage | 90% of lines and branches | 100% of 758 lines, 98.8% of 321 branches | `make function` at commit f1e0fd5 | met |
 | Mutants, top-level draw | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | `make function` at commit f1e0fd5 | met, two survivors listed below |
 | Mutants, tile draw | 26 of 30, 14 of 20 in control | 30 of 30, 16 of 20 | tile-route-3 | met |
-| Sign-off | `SIGNOFF PASS` at every level | tile and front end pass; the top fails on slack, clocks, ir and drc (25 checks pass) | tile-route-3, frontend-route-2, top-route-2 | open at the top |
+| Sign-off | `SIGNOFF PASS` at every level | tile and front end pass; the top fails on 2 slew pins, and ir is open as a `tool:` row (24 checks pass) | tile-route-3, frontend-route-2, top-route-4 | open at the top |
 | Four-state reset check | no control output unknown after reset | none at any level; self-test fails as it should | `make four-state` at commit dbc241a | met |
-| Scan shift simulation | every chain flushes | tile 4 chains (574, 574, 574, 572), front end 4 chains (546, 546, 546, 545), top 5 chains (3,753, 3,753, 3,753, 3,742, 82 with the partitions' flops); self-test catches all three broken copies | `make scan-shift` on the final netlists of top-route-2 | met |
-| Flat timing across the levels | setup at SS, hold at FF, both modes | setup met (func +0.5 ps, shift +4,263 ps); hold -7.8 ps func, -3.9 ps shift at FF; self-test catches the scaled parasitics | `make flat-timing` on the final netlists of top-route-2 | open |
+| Scan shift simulation | every chain flushes | tile 4 chains (574, 574, 574, 572), front end 4 chains (546, 546, 546, 545), top 5 chains (3,753, 3,753, 3,753, 3,742, 82 with the partitions' flops); self-test catches all three broken copies | `make scan-shift` on the final netlists of top-route-4 | met |
+| Flat timing across the levels | setup at SS, hold at SS and FF, both modes | setup +0.5 ps func, +4,254 ps shift; hold +7.6 ps func and +8.6 ps shift at FF; every loaded net annotated; self-test catches scaled, missing and short parasitics | `make flat-timing` on the final netlists of top-route-4 | met, boundary spread open |
 
 The tile's and the front end's figures come from their runs tile-route-3 and
 frontend-route-2 at commit fb2447c, and their sign-off figures are recorded in
-`runs/signoff.csv`. The top's come from run top-route-2, placed and routed at commit a15469f,
-with its ECO, final database, flat timing, scan shift and sign-off run at
-commit 5dfabc5. Top-route-3 ran from the scripts of the commit that adds its
-record, `runs/top-route-3.rst`. Run records are in `runs/`.
+`runs/signoff.csv`. The top's come from run top-route-4, placed and routed
+from the scripts of commit f0ec1c6, with its sign-off, flat timing, scan shift
+and IR checks at commit a411a49 (`runs/top-route-4.rst`). Run records are in
+`runs/`.
 
 `BUCKETS_PER_WORD` is 8, the largest accepted value, because the first
 synthesis came to 79,208 cells in all, below the planned 117,000, and the
@@ -93,42 +99,43 @@ cells and SRAMs fill 51% of each partition's core (`doc/floorplan.rst`).
 
 Open items:
 
-- Top hold, port skew and flat boundary skew (run top-route-2). One leaf of the
-  top's register tree clocks the epoch tick register and twenty export capture
-  registers that were placed 90 to 140 um east of the top logic, next to the
-  sweep-data pins of `u_tile2` and `u_tile3`. Its parent drives it over 45.7 fF
-  from the top logic, so it arrives late: 58.6 ps after the mean at the tick
-  register (limit 40), 90 ps after the export entries' gated clock at the
-  scan link that misses hold by 7.8 ps, and 39 to 86 ps of spread at each
-  partition boundary in the flat timing (limit 30). Run top-route-3 holds the
-  top's cells in its own rows with soft blockages, and its hold keeps 12 ps
-  at global route, but the epoch tick register still follows its pin into
-  the central channel, and its clock arrives 517 ps at SS there, so it needs a
-  fixed place in the top logic or a branch of the tree of its own. The routed
-  swap ECO repairs setup and slew only.
-- Top shift mode: the core reset's removal check at its synchronizer misses by
-  0.1 ps in top-route-2, whose shift SDC kept the hold check on the reset
-  ports. The shift SDC now removes it, as the func SDC does (see the
-  exceptions in `doc/floorplan.rst`), from top-route-3 on, which has not
-  reached sign-off.
-- Top IR drop: 5.87% on VDD and 5.50% on VSS against 2%. The sign-off draws
-  each partition's power at one node near its centre, and the worst of the
-  top's own cells reads 2.7% in the central channel above `u_tile1`. How much
-  is the one-node model and how much the top grid over the partitions (M7
-  straps every 10.8 um, joined to the partitions' M6 straps) is not yet
-  known. The partitions' own drops pass against 1%.
-- Top detailed routing took 1 h 38 min at 14 threads. The top's grid joins
-  its M2 rails to the M7 straps with stacked vias of the strap's width, which
-  leaves six times the V2 shapes of a tile, and the router's markers were 1.4
-  times denser under the strap pairs. A grid that steps up through narrow M5
-  straps over the top's rows is the planned change.
-- Top DRC: 17,483 V6 spacing markers in the power grid's via arrays, 90% of
-  them under the M7 strap pairs, in the stacked vias from the M2 rails, which
-  had no cut pitch of their own, and the rest in the seam and the channels
-  beside the partitions. Top-route-3 gives those vias a cut pitch of
-  0.078 um; its GDS is not yet made.
-- The flat timing reads 623 drivers without parasitics, and it has only been
-  judged on this one run; the figures above name it.
+- Top slew: two pins over the 320 ps limit at SS (333.5 and 325.0 ps) at the
+  inputs of `place1019` and `place1018`, which take `u_tile3`'s sweep-data bits
+  14 and 15 from 146 um away (run top-route-4). The tile's output drives that
+  run, so the swap ECO cannot reach it. Run top-route-5 repairs long nets with
+  a 15% slew margin at the tree stage (10 buffers on 6 nets) and is being
+  routed.
+- Top IR drop: 2.30% on VDD and 2.01% on VSS in the sign-off against the top's
+  2%, down from 5.87% and 5.50% with a grid whose M7 and M8 straps now run at
+  the partitions' 5.4 um pitch. The sign-off draws each partition's current at
+  the centre of each of its M6 pin straps, and 66 to 88% of a tile's drop lies
+  in the M6 between the nearest M7 strap and that node (`make ir-map`,
+  `runs/aca_top_ir_drop.png`). The top's own cells read 0.27%. With each
+  partition's current spread over its straps, `make ir-spread` reads 0.33% and
+  0.22%, and the same script with the current lumped reproduces the sign-off's
+  figures. The item stays open as a `tool:` row in `signoff/pending`, and the
+  spread check stands in for it.
+- Flat timing: the registers on the paths through the front end's ports,
+  which include the tiles' input registers, spread over 31.8 ps at SS against
+  the plan's 30 ps. The partitions' branches are padded in BUFx4 stages of
+  about 26 ps, which leave the tiles about 5 ps ahead of the top's registers.
+- Top detailed routing takes about 1.5 hours at 12 threads (seven passes, 5,961
+  markers in the first). The grid that steps up through M5 eased the first
+  pass by 9% only, so the stacked vias were not the main load; most markers
+  are M2 and M3 spacing in the top logic.
+- The random word of each row is built so that each of its bits depends only
+  on the 17 bits of the hashed input at and below it. For one flow, whose input
+  changes by its sequence number, the high bits therefore change slowly
+  (`upd_random[31]` holds for 32,768 consecutive sequence numbers). The packet
+  bank compares those bits from exponent 1 on and the byte bank from exponent
+  15, so a flow's consecutive increments at those exponents are correlated and
+  its estimate varies more than an independent draw would give. This was found
+  by reading the design while revision B0 was specified. A0 is frozen, and B0
+  must give A0's counts at weight 128, so both keep it; B0's own rounding bits
+  avoid it.
+- `make handoff` has been run for the top (top-route-4) but not yet again for
+  the partitions, whose hand-off now also carries the routed database.
+- Revision B0: RTL, bench, layout and sign-off are still to come.
 - Two mutants of the top-level draw survive, and by analysis neither can
   change any port. With the front end's `clear_count[5]` inverted
   (aca_frontend.sv line 82) the counter reads k XOR 32 on even cycles and k on
