@@ -516,7 +516,7 @@ A weight write reaches every tile as one operation with these port values.
    * - ``upd_index[10:3]``
      - packet weight wp[C], the same in all four rows
    * - ``upd_index[2:0]``
-     - zero
+     - zero, driven by the front end as in every slot without a descriptor
    * - ``upd_random``
      - no meaning
 
@@ -535,24 +535,40 @@ Partition ports
    * - ``aca_tile``
      - ``upd_length``, ``upd_index``
      - also carry the two weights of operation 4
+   * - ``aca_tile``
+     - ``upd_op``
+     - bit 2 is set by operation 4
    * - ``aca_frontend``
      - ``upd_op``, ``upd_class``, ``upd_length``, ``rowK_upd_index``
      - also drive operation 4; ``upd_class`` is loaded by a descriptor and by
        operation 4
    * - ``aca_frontend``
+     - ``cfg_valid``
+     - withdrawn by the top before ``cfg_ready`` when the top sees the
+       synchronized APB reset while the transfer is open
+   * - ``aca_frontend``
      - ``cfg_ready``
      - for a write to a ``WEIGHT_C`` address while ``WEIGHT_STATUS.PENDING`` is
        set, raised at the earliest on the edge after the one that drives the
-       pending write onto the tile bus
+       pending write onto the tile bus; never raised for such a write whose
+       ``cfg_valid`` was withdrawn before the front end performed it
    * - ``aca_frontend``
      - ``cfg_rdata``
      - zero for a read of a ``WEIGHT_C`` address, which the top answers from
        its own registers
 
+The ``cfg`` transfer is that of revision A0 with two exceptions. A write to a
+``WEIGHT_C`` address that meets a pending weight write gets its ``cfg_ready``
+later than two cycles after ``cfg_valid`` rises. The top drops ``cfg_valid``
+before ``cfg_ready`` when it withdraws a transfer on the APB reset, and a
+``cfg_ready`` can then still arrive in the two cycles after the drop. The top
+takes that ``cfg_ready`` as the end of the withdrawn transfer.
+
 Registers
 ~~~~~~~~~
 
-These registers are added or changed. All others are as in revision A0.
+These registers are added or changed. All others are as in revision A0,
+``THRESH_BYTES`` and ``THRESH_PACKETS`` among them.
 
 .. list-table::
    :header-rows: 1
@@ -567,18 +583,6 @@ These registers are added or changed. All others are as in revision A0.
      - RO
      - 0x0ACA_00B0
      - block identifier and revision
-   * - 0x120
-     - ``THRESH_BYTES``
-     - RW
-     - 0x7FE00
-     - bits 18:9, written into ``THRESH_BYTES_C`` of every class; reads the
-       value of class 0, bits 8:0 zero
-   * - 0x124
-     - ``THRESH_PACKETS``
-     - RW
-     - 0x7FE00
-     - bits 18:9, written into ``THRESH_PACKETS_C`` of every class; reads the
-       value of class 0, bits 8:0 zero
    * - 0x130
      - ``WEIGHT_STATUS``
      - RO
@@ -595,19 +599,24 @@ These registers are added or changed. All others are as in revision A0.
    * - 0x180 + 4C
      - ``THRESH_BYTES_C``
      - RW
-     - 0x7FE00
-     - bits 18:9, byte threshold of class C as a normalized estimate; bits 8:0
-       read as zero
+     - 0
+     - bits 18:9, byte threshold of class C, compared with bits 18:9 of the
+       estimates; bits 8:0 are ignored on a write and read as zero
    * - 0x1C0 + 4C
      - ``THRESH_PACKETS_C``
      - RW
-     - 0x7FE00
-     - bits 18:9, packet threshold of class C as a normalized estimate; bits
-       8:0 read as zero
+     - 0
+     - bits 18:9, packet threshold of class C, compared in the same way
 
 A read of ``WEIGHT_C`` returns the value of the last write as soon as that
 write's access has ended, even while ``PENDING`` shows that the tiles do not
 yet use it.
+
+Revision A0 states that a write takes effect for descriptors sampled from the
+cycle after the core side performs it. In revision B0 that rule holds for the
+registers of revision A0 only. A weight counts from the slot of its operation
+4, and a class threshold written on edge W from the descriptor sampled on edge
+W-7, as the specification's Revision B0 section gives them.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -628,15 +637,24 @@ Requests that meet
      - both are sent; the later value counts from its own slot
    * - Weight write and error injection pending in the same idle slot
      - the injection goes first; the weight write waits for the next idle slot
+       with no injection pending and no sweep operation held
    * - Weight write and held sweep operation in the same idle slot
-     - the weight write goes first; the sweep waits for the next idle slot
+     - the sweep operation goes first; the weight write waits for an idle slot
+       with no sweep operation held, so it never lengthens a sweep
    * - Weight write and no idle slot
      - the write stays pending and the tiles keep the old weights; a further
        weight write's APB access does not end until an idle slot comes
-   * - Threshold write and descriptors in flight
-     - the compare of each descriptor uses the thresholds taken on its edge 9
-   * - ``THRESH_BYTES`` and ``THRESH_BYTES_C`` written one after the other
-     - the later write holds for its classes; the same for packets
+   * - Class threshold write and descriptors in flight
+     - the compare of each descriptor uses the class thresholds taken on its
+       edge 9
+   * - ``THRESH_BYTES`` and ``THRESH_BYTES_C`` both set
+     - both compares must hold, so a class is flagged from the larger of the
+       two; the same for packets
+   * - APB reset with a weight write held behind a pending one
+     - the top withdraws the transfer and ends the access without a response;
+       the held write is performed nowhere, or in the top and every tile if the
+       front end performed it in the cycle of the withdrawal; the pending
+       write goes out as usual
    * - Core reset with a weight write pending
      - the write is dropped; every weight of the top and of the tiles is back
        to its reset value

@@ -685,16 +685,30 @@ write is passed on to the front end, which holds one weight write and sends it
 to all four tiles as operation 4 in an idle slot. Each tile keeps its own copy
 of the 16 x 2 weight table.
 
+Operation 4 carries the class on ``upd_class``, the byte weight on
+``upd_length[7:0]`` and the packet weight on ``upd_index[10:3]`` of every row.
+``upd_length[13:8]`` is zero. ``upd_index[2:0]`` is zero too, because the front
+end drives the bucket bits of every slot without a descriptor from the same
+zero bits that follow the word address of a sweep or an injection.
+
 A tile registers operation 4 on its edge 3 and writes both weights of the class
 on its edge 4. The operation reads and writes no SRAM word, so the bank
 pipeline and its forwarding treat it as idle. An update reads the weights of
 its class in the cycle after its own edge 3, so it uses the table as written by
-every operation 4 in an earlier slot. A tile takes a weight with bit 7 set as
-128, whatever bits 6:0 hold, although the front end sends only stored values.
-The tile's reset register sets every entry of its table to 128.
+every operation 4 in an earlier slot. A tile stores a weight with bit 7 set as
+128, whatever bits 6:0 hold, so that its product never exceeds a x 128. The
+front end sends only stored values, so this matters only for a tile driven on
+its own.
+
+The tile's reset register sets every entry of its table to 128. The table is
+clock gated by class, and each of its gates is also enabled while the reset
+register is asserted, because no operation 4 arrives during a reset and the
+synchronous reset needs clock edges. Every other clock gate that revision B0
+adds, in the front end and in the top, is enabled by the reset of its own level
+in the same way.
 
 In a slot with no descriptor the front end sends, in this order of priority, a
-pending error injection, a pending weight write, a held sweep operation, or
+pending error injection, a held sweep operation, a pending weight write, or
 idle.
 
 When a new weight counts
@@ -703,8 +717,8 @@ When a new weight counts
 Count as edge W the edge on which the front end performs a weight write, which
 is the edge that raises ``cfg_ready`` for it. The write goes out in the slot of
 the first edge u at or after W on which the front end samples no descriptor,
-after the post-reset clear, and no error injection is pending. Operation 4 is
-driven onto the tile ports on edge u+1.
+after the post-reset clear, while no error injection is pending and no sweep
+operation is held. Operation 4 is driven onto the tile ports on edge u+1.
 
 Every descriptor sampled before edge u is counted with the old weights of its
 class, and every descriptor sampled after edge u with the new ones. This holds
@@ -721,51 +735,90 @@ another weight write waits in the front end, which raises ``cfg_ready`` for it
 on edge u+2 at the earliest, so its APB access stays open until then. That write
 is then performed and goes out by the same rule.
 
-While the pipe leaves no idle slot, a pending write stays pending, the tiles
-keep counting with the old weights, and the APB access of a second weight
-write does not end. With at least one idle slot in every 21 consecutive slots,
-a weight write goes out within 42 cycles of its edge W, because at most one
-injection can take an idle slot ahead of it. A weight write sent during a
-sweep takes an idle slot from the sweep, which can move the end of the sweep
-by up to 21 cycles.
+A held sweep operation goes ahead of a weight write, so weight writes never
+move a sweep operation to a later slot and never lengthen a sweep. While the
+pipe leaves no idle slot, a pending write stays pending, the tiles keep
+counting with the old weights, and the APB access of a second weight write does
+not end.
+
+With at least one idle slot in every 21 consecutive slots, a weight write
+performed while no sweep runs goes out within 42 cycles of its edge W, because
+at most one injection can take an idle slot ahead of it. During a sweep the
+held sweep operation can take every idle slot, so a weight write can wait until
+the sweep has sent its last operation. It then goes out within 42 cycles of the
+edge that drives that operation onto the tile bus.
 
 A core reset sets every weight register and every tile's table to 128 and
 drops a pending weight write, so all copies agree when the post-reset clear
 ends. An APB reset alone leaves the weights as they are.
 
+APB reset and a held weight write
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A weight write held behind a pending one keeps its transfer to the front end
+open for as long as the pipe leaves no idle slot, so an APB reset can meet it.
+The top therefore withdraws ``cfg_valid`` when its core-side copy of the APB
+reset, taken through a two-flop synchronizer, is low while a transfer is open.
+It drops ``cfg_valid`` on the next edge and ends the access without an
+acknowledge. The front end performs a held weight write only while its request
+register still shows ``cfg_valid`` high, so a write withdrawn before its turn is
+performed nowhere. Neither the top's ``WEIGHT_C`` register nor any tile takes
+it.
+
+The request register follows ``cfg_valid`` one cycle late, so the front end can
+still perform the held write in the cycle in which ``cfg_valid`` falls, if the
+pending write left just then. Its ``cfg_ready`` then arrives after the top has
+left the transfer. The top stores ``WEIGHT_C`` on that ``cfg_ready`` all the
+same, so the top and the tiles agree in every case. Every other access to the
+front end is performed as in revision A0, because the front end answers every
+``cfg_valid`` it has seen within two cycles.
+
+The first access after the APB reset is served as in revision A0. No
+``cfg_ready`` of the withdrawn transfer is left to end it, because the last one
+arrives within two cycles of the withdrawal, while the synchronized APB reset
+is still low. A read of ``WEIGHT_C`` returns the weights that the tiles use
+once the pending write has gone out: the withdrawn value if the front end
+performed it, and the value before it if not. ``WEIGHT_STATUS.PENDING`` still
+shows the first write until it goes out, and the reset does not change that
+write.
+
 Thresholds
 ~~~~~~~~~~
 
-Each class C has the thresholds ``THRESH_BYTES_C`` and ``THRESH_PACKETS_C``. A
-threshold is a 19-bit normalized estimate whose bits 8:0 are zero, and a write
-keeps bits 18:9 of the value written. For a descriptor of class C, bytes are
-heavy when every row's byte estimate, as a 19-bit unsigned number, is at or
-above ``THRESH_BYTES_C``, and packets are heavy in the same way against
-``THRESH_PACKETS_C``. Only bits 18:9 of each estimate take part in the compare.
-``est_heavy`` is the OR of the two, and a report carries the class as in
-revision A0.
+The revision A0 registers ``THRESH_BYTES`` and ``THRESH_PACKETS`` keep their
+19 bits, their reset value of 0x7FFFF and their compare. Each class C adds the
+class thresholds ``THRESH_BYTES_C`` and ``THRESH_PACKETS_C``, which hold bits
+18:9 of a normalized estimate and reset to 0.
 
-To flag counts from X on, you write the normalized estimate of X. The flag is
-then raised from the value of that estimate with bits 8:0 cleared, which is X
-rounded down to a multiple of 512 below 16,384, and less than X / 16 below X
-above it.
+For a descriptor of class C, bytes are heavy when every row's byte estimate is
+at or above ``THRESH_BYTES``, as a 19-bit unsigned number, and bits 18:9 of
+every row's byte estimate are at or above bits 18:9 of ``THRESH_BYTES_C``.
+Packets are heavy in the same way against ``THRESH_PACKETS`` and
+``THRESH_PACKETS_C``. ``est_heavy`` is the OR of the two, and a report carries
+the class as in revision A0.
 
-The reset threshold has bits 18:9 all ones, which only an estimate at exponent
-31 with a mantissa of 15,872 or more reaches. The reset threshold of revision
-A0 is reached only by the saturated estimate, so at their reset thresholds the
-two revisions differ only for those estimates.
+A class threshold of 0 holds for every estimate. At reset, and for as long as
+no class threshold is written, revision B0 therefore flags exactly what
+revision A0 flags, and with every weight at 128 its returns and reports are
+those of revision A0 bit for bit, whatever the A0 thresholds hold.
 
-The revision A0 registers ``THRESH_BYTES`` and ``THRESH_PACKETS`` remain. A
-write to one of them sets that threshold in every class, and a read returns the
-threshold of class 0. Software written for revision A0 therefore sets all
-classes at once.
+A class is flagged from the larger of its two thresholds. A class threshold
+acts as the value written with bits 8:0 cleared. If you write the normalized
+estimate of X, the class is flagged from X rounded down to a multiple of 512
+below 16,384, and from less than X / 16 below X above it. To give the classes
+their own levels, write ``THRESH_BYTES`` with the lowest of them, or 0, and
+each ``THRESH_BYTES_C`` with the level of its class. Note that ``THRESH_BYTES``
+resets to 0x7FFFF, so the class thresholds have no effect until it is lowered.
+The same holds for packets.
 
-The front end takes the two thresholds of a descriptor's class on the
-descriptor's edge 9, together with the row estimates. A threshold write
-performed on edge W, the edge that raises ``cfg_ready``, is used for every
-descriptor sampled on edge W-7 or later, and every descriptor sampled on edge
-W-8 or earlier is compared with the old value. A write to ``THRESH_BYTES`` or
-``THRESH_PACKETS`` changes all classes on the same edge.
+The front end compares ``THRESH_BYTES`` and ``THRESH_PACKETS`` in the stage
+that ends at a descriptor's edge 10, as in revision A0, so a write performed on
+edge W (the edge that raises ``cfg_ready``) is used for every descriptor
+sampled on edge W-8 or later. It takes the two class thresholds of a
+descriptor's class on the descriptor's edge 9, together with the row
+estimates. A class threshold written on edge W is used for every descriptor
+sampled on edge W-7 or later, and every descriptor sampled on edge W-8 or
+earlier is compared with the old value.
 
 Pipeline and latency
 ~~~~~~~~~~~~~~~~~~~~
@@ -783,7 +836,8 @@ SRAM read, and add no cycle. The stages that change are these.
      - update register, now with the class
      - tile
    * - 4
-     - SRAM read, and the product p of each bank from the weights of the class
+     - SRAM read; in the byte bank the product a x w of the class's weight as
+       two partial sums, in the packet bank the compare of f with the weight
      - tile
    * - 5
      - read data and syndrome, and inc(e) of the weighted amount for every
@@ -794,9 +848,22 @@ SRAM read, and add no cycle. The stages that change are these.
        which inc(0) is aw
      - tile
    * - 9
-     - row estimates, and the thresholds of the descriptor's class
+     - row estimates, and the class thresholds of the descriptor's class
      - front end
 
 The descriptor-to-return latency of revision B0 is 11 cycles, as in revision
 A0. The return is registered on edge 11 and the pipe samples it on edge 12,
 against the limit of 13.
+
+Constraints
+~~~~~~~~~~~
+
+Operation 4 drives ``upd_op[2]``, which the revision A0 constraints of the top
+hold at 0 by case analysis on every tile's pin in func and shift. The B0
+constraints of the top drop that case analysis in both modes, so the run from
+the front end's register to each tile's ``upd_op[2]`` is timed against the
+partition budgets like the other bits of the operation. Nothing else in the
+constraints changes. The floorplan guide describes the constraints of revision
+A0. It names this case analysis in the text below its table of timing
+exceptions, which lists no case analysis, and that text does not hold for
+revision B0.

@@ -210,7 +210,7 @@ FRACTION_BITS = 7
 FRACTION_MASK = (1 << FRACTION_BITS) - 1
 THRESH_B0_DROPPED = 9
 THRESH_B0_MASK = ESTIMATE_MASK & ~((1 << THRESH_B0_DROPPED) - 1)
-THRESH_B0_RESET = THRESH_B0_MASK
+THRESH_B0_RESET = 0
 
 
 def stored_weight(field):
@@ -551,16 +551,19 @@ class AcaModelB0(AcaModel):
         self.class_thresh_bytes = [THRESH_B0_RESET] * WEIGHT_CLASSES
         self.class_thresh_packets = [THRESH_B0_RESET] * WEIGHT_CLASSES
 
-    def configure(self, seeds=None, keys=None, thresh_bytes=None, thresh_packets=None):
-        """A threshold is one value for every class (THRESH_BYTES) or a list of 16."""
-        super().configure(seeds=seeds, keys=keys)
-        if thresh_bytes is not None:
-            self.class_thresh_bytes = self._per_class(thresh_bytes)
-        if thresh_packets is not None:
-            self.class_thresh_packets = self._per_class(thresh_packets)
+    def configure(self, seeds=None, keys=None, thresh_bytes=None, thresh_packets=None,
+                  class_thresh_bytes=None, class_thresh_packets=None):
+        """THRESH_BYTES and THRESH_PACKETS as in A0; a class threshold is one value for every class or a list of 16."""
+        super().configure(seeds=seeds, keys=keys, thresh_bytes=thresh_bytes, thresh_packets=thresh_packets)
+        if class_thresh_bytes is not None:
+            self.class_thresh_bytes = self._per_class(class_thresh_bytes)
+        if class_thresh_packets is not None:
+            self.class_thresh_packets = self._per_class(class_thresh_packets)
 
     def write_threshold(self, cls, thresh_bytes=None, thresh_packets=None):
         """THRESH_BYTES_C and THRESH_PACKETS_C of one class."""
+        if not 0 <= cls <= CLASS_MASK:
+            raise ValueError("class out of range")
         if thresh_bytes is not None:
             self.class_thresh_bytes[cls] = thresh_bytes & THRESH_B0_MASK
         if thresh_packets is not None:
@@ -602,15 +605,33 @@ class AcaModelB0(AcaModel):
         self._finish_slot()
         return sent
 
+    def free_slot(self, injection=None, sweep_word=None):
+        """Fill a slot without a descriptor: a pending injection, else a held sweep, else a pending weight write.
+
+        injection is (word, bit_a, bit_b) or None, and sweep_word the held sweep operation or None.
+        Return ("inject",), ("sweep", packet), ("weight", (class, byte, packet)) or ("idle",).
+        """
+        if injection is not None:
+            self.inject(*injection)
+            return ("inject",)
+        if sweep_word is not None:
+            return ("sweep", self.sweep(sweep_word))
+        if self.weight_queue:
+            return ("weight", self.weight_slot())
+        self.idle()
+        return ("idle",)
+
     # internals
 
     def _row_update(self, tile, index, length, word, cls):
         return tile.update(self.slot, index, length, word, cls)
 
     def _heavy(self, est_bytes, est_packets, cls):
-        return ((est_bytes >> THRESH_B0_DROPPED) >= (self.class_thresh_bytes[cls] >> THRESH_B0_DROPPED),
-                (est_packets >> THRESH_B0_DROPPED)
-                >= (self.class_thresh_packets[cls] >> THRESH_B0_DROPPED))
+        """The A0 compare on all 19 bits, and the class compare on bits 18:9."""
+        bytes_heavy, packets_heavy = super()._heavy(est_bytes, est_packets, cls)
+        class_bytes = (est_bytes >> THRESH_B0_DROPPED) >= (self.class_thresh_bytes[cls] >> THRESH_B0_DROPPED)
+        class_packets = (est_packets >> THRESH_B0_DROPPED) >= (self.class_thresh_packets[cls] >> THRESH_B0_DROPPED)
+        return bytes_heavy and class_bytes, packets_heavy and class_packets
 
 
 # Known-answer self-test
@@ -1121,8 +1142,8 @@ class SelfTest:
         seeds = [self.rng.getrandbits(11) for _ in range(ROWS)]
         keys = [self.rng.getrandbits(32) for _ in range(ROWS)]
         flows = [self.rng.getrandbits(KEY_BITS) for _ in range(24)]
-        thresholds = dict(thresh_bytes=normalize(300_000 >> 5, 5) & THRESH_B0_MASK,
-                          thresh_packets=1 << THRESH_B0_DROPPED)
+        # Both thresholds have bits 8:0 set, which a compare on bits 18:9 alone would lose
+        thresholds = dict(thresh_bytes=normalize(300_000 >> 5, 5), thresh_packets=300)
         operations = self.random_operations(4000, flows)
         a0 = self.play(AcaModel(seeds=seeds, keys=keys, **thresholds), operations)
         heavy = sum(1 for result in a0[0] if isinstance(result, tuple) and len(result) == 3 and result[2])
@@ -1131,8 +1152,15 @@ class SelfTest:
               f" ECC and report status {a0[1]}")
 
         b0 = self.play(AcaModelB0(seeds=seeds, keys=keys, **thresholds), operations)
-        self.check("reset weights: every return, sweep packet, report and word equals A0",
-                   b0 == a0 and heavy > 0 and sweeps > 0)
+        self.check("reset weights and class thresholds: every return, sweep packet, report and word equals A0,"
+                   " with A0 thresholds whose bits 8:0 are set",
+                   b0 == a0 and heavy > 0 and sweeps > 0
+                   and all(value & ~THRESH_B0_MASK for value in thresholds.values()))
+
+        narrowed = {name: value & THRESH_B0_MASK for name, value in thresholds.items()}
+        a0_narrowed = self.play(AcaModel(seeds=seeds, keys=keys, **narrowed), operations)
+        self.check("the same trace with the A0 thresholds cut to bits 18:9 gives other returns",
+                   a0_narrowed[0] != a0[0])
 
         model = AcaModelB0(seeds=seeds, keys=keys, **thresholds)
         for cls in range(WEIGHT_CLASSES):
@@ -1224,25 +1252,89 @@ class SelfTest:
     def test_b0_thresholds(self):
         print("revision B0 thresholds")
         model = AcaModelB0(seeds=(1, 2, 3, 4), keys=(9, 9, 9, 9))
-        self.check("thresholds reset to 0x7FE00 in every class",
-                   set(model.class_thresh_bytes + model.class_thresh_packets) == {0x7FE00})
+        self.check("A0 thresholds reset to 0x7FFFF, class thresholds to 0 in every class",
+                   (model.thresh_bytes, model.thresh_packets) == (THRESH_RESET, THRESH_RESET)
+                   and set(model.class_thresh_bytes + model.class_thresh_packets) == {0})
         model.write_threshold(1, thresh_bytes=5000, thresh_packets=0x7FFFF)
-        self.check("a threshold keeps bits 18:9 only",
+        self.check("a class threshold keeps bits 18:9 only",
                    (model.class_thresh_bytes[1], model.class_thresh_packets[1]) == (4608, 0x7FE00))
+
         heavy = [model.descriptor(0xC1, 1000, 1)[2] for _ in range(6)]
-        other = [model.descriptor(0xC2, 1000, 2)[2] for _ in range(6)]
-        self.check("class 1 is heavy from 4,608 bytes on, class 2 never",
-                   heavy == [0, 0, 0, 0, 1, 1] and other == [0] * 6, f"{heavy} {other}")
-        model.configure(thresh_packets=0x1FF)
-        flagged = model.descriptor(0xC3, 64, 9)[2]
-        self.check("one value for every class sets the packet threshold of class 9 to 0",
-                   model.class_thresh_packets == [0] * 16 and flagged == 1)
+        self.check("at the A0 reset threshold no class is heavy below saturation", heavy == [0] * 6, str(heavy))
+
+        model.configure(thresh_bytes=0)
+        heavy = [model.descriptor(0xC4, 1000, 1)[2] for _ in range(6)]
+        other = [model.descriptor(0xC5, 1000, 2)[2] for _ in range(6)]
+        self.check("A0 byte threshold 0: class 1 is heavy from 4,608 bytes on, class 2 (threshold 0) at once",
+                   heavy == [0, 0, 0, 0, 1, 1] and other == [1] * 6, f"{heavy} {other}")
+
+        model.configure(thresh_bytes=6000)
+        heavy = [model.descriptor(0xC6, 1000, 1)[2] for _ in range(7)]
+        other = [model.descriptor(0xC7, 1000, 2)[2] for _ in range(7)]
+        self.check("A0 byte threshold 6,000 above the class threshold: both classes are heavy from 6,000 on",
+                   heavy == [0, 0, 0, 0, 0, 1, 1] and other == heavy, f"{heavy} {other}")
+
+        model.configure(thresh_packets=0)
+        model.write_threshold(9, thresh_packets=0x1FF)
+        flagged = model.descriptor(0xC8, 64, 9)[2]
+        self.check("a class threshold of 0x1FF reads as 0, so class 9 packets are heavy at once",
+                   model.class_thresh_packets[9] == 0 and flagged == 1)
+
+        model = AcaModelB0(seeds=(1, 2, 3, 4), keys=(9, 9, 9, 9), thresh_bytes=0, thresh_packets=0,
+                           class_thresh_packets=[0x7FE00] * 16)
+        result = model.descriptor(0xC9, 64, 3)
+        self.check("a descriptor is heavy for a kind only when both compares hold: bytes only",
+                   result[2] == 1 and model.lookups[-1].bytes_heavy and not model.lookups[-1].packets_heavy)
+
+    def test_b0_slots(self):
+        print("revision B0 slot priority")
+        model = AcaModelB0(seeds=(3, 1, 4, 1), keys=(5, 9, 2, 6))
+        model.write_weight(2, 0x4040)
+        order = [model.free_slot(injection=(7, 1, 2), sweep_word=7)[0], model.free_slot(sweep_word=7)[0],
+                 model.free_slot()[0], model.free_slot()[0]]
+        self.check("a free slot goes to the injection, then the held sweep, then the weight write",
+                   order == ["inject", "sweep", "weight", "idle"], str(order))
+
+        # One idle slot in every 21, and the next sweep operation held two slots after one is sent
+        def run_sweep(weight_writes):
+            model = AcaModelB0(seeds=(3, 1, 4, 1), keys=(5, 9, 2, 6))
+            for cls in range(weight_writes):
+                model.write_weight(cls % WEIGHT_CLASSES, 0x2020)
+            model.end_epoch()
+            word = 0
+            held_from = 0
+            sent_slots = []
+            weight_slots = []
+            while word < WORDS or model.weight_pending:
+                if model.slot % 21 != 20:
+                    model.descriptor(0x5EED, 64, 1)
+                    continue
+                held = word if word < WORDS and model.slot >= held_from else None
+                slot = model.slot
+                kind = model.free_slot(sweep_word=held)[0]
+                if kind == "sweep":
+                    sent_slots.append(slot)
+                    word += 1
+                    held_from = slot + 2
+                elif kind == "weight":
+                    weight_slots.append(slot)
+            return sent_slots, weight_slots
+
+        plain, _ = run_sweep(0)
+        written, weight_slots = run_sweep(32)
+        self.check(f"32 weight writes during a sweep at one idle slot in 21 leave its end at slot {plain[-1]}",
+                   written == plain and len(plain) == WORDS)
+        self.check("every weight write waits for the idle slots after the last sweep operation",
+                   len(weight_slots) == 32 and weight_slots[0] > plain[-1]
+                   and all(b - a == 21 for a, b in zip(weight_slots, weight_slots[1:]))
+                   and weight_slots[0] - plain[-1] == 21)
 
     def run(self):
         for test in (self.test_known_values, self.test_crc, self.test_random, self.test_secded,
                      self.test_increment, self.test_word, self.test_bank_wiring, self.test_exact_counts,
                      self.test_forwarding, self.test_sweep, self.test_reports, self.test_b0_arithmetic,
-                     self.test_b0_equals_a0, self.test_b0_weights, self.test_b0_thresholds):
+                     self.test_b0_equals_a0, self.test_b0_weights, self.test_b0_thresholds,
+                     self.test_b0_slots):
             test()
         print(f"self-test {'passed' if not self.failures else 'FAILED'}"
               f" ({self.failures} failures)")

@@ -107,8 +107,3 @@ reason = "the scan chains are stitched by the physical flow after global placeme
 what = "unread_input"
 names = ["scan_mode"]
 reason = "scan_mode only steers reset synchronizers, and the front end has none"
-
-[[allow]]
-what = "constant_output"
-names = ["upd_op[2]"]
-reason = "revision A0 issues no operation above 3, so bit 2 of the update operation is tied low; the pin stays so that both revisions have the same pins"

@@ -61,5 +61,5 @@ reason = "the scan chains are stitched by the physical flow after global placeme
 
 [[allow]]
 what = "unread_input"
-names = ["scan_mode", "upd_class"]
-reason = "scan_mode only steers reset synchronizers, and the tile has none; upd_class selects the class weights of revision B0 and is kept so that both revisions have the same pins"
+names = ["scan_mode"]
+reason = "scan_mode only steers reset synchronizers, and the tile has none"
