@@ -33,13 +33,15 @@ yet. The flat timing meets setup and hold in both modes, and fails only on the
 front end's boundary clock spread (31.8 ps against 30).
 
 Revision B0 (per-class weighted counting) is specified, its plan has been
-through its design review (`doc/design_review.rst`), its reference model and
-Murphi model run, and the make rules that build it from patches in `eco/` on a
-copy of the committed tree are in place. Its RTL and bench patches are not yet
-committed, so B0 has no netlist, layout or sign-off figure.
+through its design review (`doc/design_review.rst`), and its RTL is written as
+patches in `eco/b0/` that make applies to a copy of the committed tree in
+`build/b0/` (`eco/b0.mk`). Synthesized, the B0 tile fills 53.8% of A0's
+outline and the B0 front end 55.3%, against the 55% of the requirements,
+and A0's bench passes on B0 apart from its `ID` check, which expects A0's
+value. B0's own bench, layout and sign-off are not yet done.
 
 Continuous integration (`bash .ci/run`) last passed in a fresh clone at
-commit 6687888 (20 minutes). The SDCs set no slew limit on clock paths, so the
+commit eec1b14 (21 minutes). The SDCs set no slew limit on clock paths, so the
 clock-pin slew is judged by the sign-off's own clock check alone.
 
 | Target | Limit | Measured | Run | State |
