@@ -137,7 +137,8 @@ Open items:
   avoid it.
 - `make handoff` has been run for the top (top-route-4) but not yet again for
   the partitions, whose hand-off now also carries the routed database.
-- Revision B0: RTL, bench, layout and sign-off are still to come.
+- Revision B0: its bench, layout and sign-off are still to come. The B0 tile
+  placed with setup -24.2 ps at SS (A0: +2.4 ps).
 - Two mutants of the top-level draw survive, and by analysis neither can
   change any port. With the front end's `clear_count[5]` inverted
   (aca_frontend.sv line 82) the counter reads k XOR 32 on even cycles and k on
