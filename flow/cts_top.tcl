@@ -204,13 +204,6 @@ close $channel
 puts "cts: partition clocks\n[join $lines "\n"]"
 report_corners 4_cts_tree
 
-# Buffer long nets with a slew margin
-# The placement's repair leaves a net just under the limit on its estimate, and the extracted wire then
-# breaks it: u_tile3's sweep data ran 146 um to its first buffer at 333 ps against 320 (run top-route-4)
-repair_design -slew_margin 15 -cap_margin 15
-detailed_placement
-estimate_parasitics -placement
-
 # Repair setup and hold at both corners, hold with a small margin
 repair_timing -setup_margin 10 -hold_margin 12 -repair_tns 100 -verbose
 detailed_placement

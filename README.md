@@ -27,9 +27,10 @@ checks, hold, port skew, DRC and LVS among them. It fails on two slew pins at
 the inputs of the buffers on `u_tile3`'s sweep-data bits 14 and 15, and its IR
 drop of 2.30% is listed as a fault of the tool's model (a `tool:` row in
 `signoff/pending`, with the own check `make ir-spread` at 0.33% standing in),
-so the design is not signed off. Run top-route-5, which repairs long nets with
-a slew margin at the tree stage, is being routed; it has no sign-off figure
-yet. The flat timing meets setup and hold in both modes, and fails only on the
+so the design is not signed off. Run top-route-5 repaired long nets with a
+slew margin at the tree stage, but the miss only moved to another bit of the
+same bus (359 ps), and its hold and clock spread were worse, so the scripts
+and the build stay at top-route-4 (`runs/top-route-5.rst`). The flat timing meets setup and hold in both modes, and fails only on the
 front end's boundary clock spread (31.8 ps against 30).
 
 Revision B0 (per-class weighted counting) is specified, its plan has been
@@ -104,9 +105,11 @@ Open items:
 - Top slew: two pins over the 320 ps limit at SS (333.5 and 325.0 ps) at the
   inputs of `place1019` and `place1018`, which take `u_tile3`'s sweep-data bits
   14 and 15 from 146 um away (run top-route-4). The tile's output drives that
-  run, so the swap ECO cannot reach it. Run top-route-5 repairs long nets with
-  a 15% slew margin at the tree stage (10 buffers on 6 nets) and is being
-  routed.
+  run, so the swap ECO cannot reach it. A 15% slew margin at the tree stage
+  (run top-route-5, 10 buffers on 6 nets) only moved the miss to bit 2 at
+  359 ps. Placement repair puts one buffer in the channel for each of these
+  nets, so the next run must bound the wire that the tile's pin drives, for
+  example with a buffer placed next to each sweep-data pin of the far tiles.
 - Top IR drop: 2.30% on VDD and 2.01% on VSS in the sign-off against the top's
   2%, down from 5.87% and 5.50% with a grid whose M7 and M8 straps now run at
   the partitions' 5.4 um pitch. The sign-off draws each partition's current at
