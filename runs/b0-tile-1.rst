@@ -32,5 +32,12 @@ the SRAMs fill 53.8% of the core (A0: 51.2%).
      - 4,738 um2, 59%, no overflow
 
 Placement repair closed the weighted increment's stages, and the tree stage's
-repair brought setup to +2.0 ps, against +1.6 ps for A0's routed tile.
-Detailed routing had started when this record was written.
+repair brought setup to +2.0 ps. Detailed routing at 4 threads was clean
+after seven passes (4,230, 551, 316, 4, 2, 2, 0) in 56 minutes. On the
+extracted parasitics of the final database setup is +4.3 ps at SS and hold
++7.6 ps at FF in func (A0's tile: +1.6 ps and +7.9 ps).
+
+The first attempt at the ECO stage stopped because the B0 tree in
+``build/b0/src`` was made again by another ``make b0-src`` while this run
+used it (the commit under it had moved), and the run went on from the routed
+database once the tree was back.

@@ -61,3 +61,5 @@ b0-tile-1,aca_tile-b0,place,-24.22,-212.50,,,,4593,
 b0-tile-1,aca_tile-b0,cts,2.0,0.0,8.9,,,,
 b0-tile-1,aca_tile-b0,grt,2.1,0.0,9.0,0,,4738,
 top-route-5,aca_top,final,5.9,0.0,1.1,0,0,,
+b0-tile-1,aca_tile-b0,route,,,,0,0,,
+b0-tile-1,aca_tile-b0,final,4.3,0.0,7.6,0,0,4738,
