@@ -34,15 +34,18 @@ and the build stay at top-route-4 (`runs/top-route-5.rst`). The flat timing meet
 front end's boundary clock spread (31.8 ps against 30).
 
 Revision B0 (per-class weighted counting) is specified, its plan has been
-through its design review (`doc/design_review.rst`), and its RTL is written as
-patches in `eco/b0/` that make applies to a copy of the committed tree in
-`build/b0/` (`eco/b0.mk`). Synthesized, the B0 tile fills 53.8% of A0's
-outline and the B0 front end 55.3%, against the 55% of the requirements,
-and A0's bench passes on B0 apart from its `ID` check, which expects A0's
-value. B0's own bench, layout and sign-off are not yet done.
+through its design review (`doc/design_review.rst`), and its RTL and bench are
+written as patches in `eco/b0/` that make applies to a copy of the committed
+tree in `build/b0/` (`eco/b0.mk`). Synthesized, the B0 tile fills 53.8% of
+A0's outline and the B0 front end 55.3%, against the 55% of the
+requirements. B0's bench passes 16 of 16 items on the B0 RTL at 11 cycles of
+return latency, with 100% of 838 lines and 98.8% of branches covered and 29 of
+30 mutants killed (20 of 20 in control logic). The B0 tile is routed in A0's
+outline with setup +4.3 ps and hold +7.6 ps (run b0-tile-1); the B0 front end
+and top are not yet laid out, so B0 is not signed off.
 
 Continuous integration (`bash .ci/run`) last passed in a fresh clone at
-commit eec1b14 (21 minutes). The SDCs set no slew limit on clock paths, so the
+commit aeb05ad (19 minutes). The SDCs set no slew limit on clock paths, so the
 clock-pin slew is judged by the sign-off's own clock check alone.
 
 | Target | Limit | Measured | Run | State |
@@ -140,8 +143,15 @@ Open items:
   avoid it.
 - `make handoff` has been run for the top (top-route-4) but not yet again for
   the partitions, whose hand-off now also carries the routed database.
-- Revision B0: its bench, layout and sign-off are still to come. The B0 tile
-  placed with setup -24.2 ps at SS (A0: +2.4 ps).
+- Revision B0: the front end and the top are still to be laid out, and no
+  B0 level has a whole sign-off figure yet. The B0 bench does not yet cover a
+  weight write that the front end performs in the cycle in which the top
+  withdraws it after an APB reset (the specification leaves that outcome
+  open), a weight write that waits for the last operation of a sweep, or a
+  sweep that reaches word 255 inside a model trace. Gate-level simulation of
+  B0 has not been run. A0's own bench fails on B0 only where it reads `ID`,
+  which B0 changes; B0's bench expects the new value. One B0 mutant survives,
+  the same `clear_count[5]` inversion as in A0.
 - Two mutants of the top-level draw survive, and by analysis neither can
   change any port. With the front end's `clear_count[5]` inverted
   (aca_frontend.sv line 82) the counter reads k XOR 32 on even cycles and k on
