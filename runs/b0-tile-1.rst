@@ -41,3 +41,13 @@ The first attempt at the ECO stage stopped because the B0 tree in
 ``build/b0/src`` was made again by another ``make b0-src`` while this run
 used it (the commit under it had moved), and the run went on from the routed
 database once the tree was back.
+
+Sign-off
+--------
+
+``make b0-signoff-aca_tile`` ran ``signoff run signoff/b0/aca_tile.toml`` on
+this database. Every check that had reported when this record was written
+passed: frozen (outline, pins and pin order equal to A0's final tile), slack
+(36 of 36), electrical, clocks, constrained, sdc, equiv, rtl, lvs, routing,
+drc, ir, power, gatesim (24 of 24), bench (15 of 15) and coverage. The mutant
+draw had not finished, so the run has no verdict yet.
