@@ -46,8 +46,19 @@ Sign-off
 --------
 
 ``make b0-signoff-aca_tile`` ran ``signoff run signoff/b0/aca_tile.toml`` on
-this database. Every check that had reported when this record was written
-passed: frozen (outline, pins and pin order equal to A0's final tile), slack
-(36 of 36), electrical, clocks, constrained, sdc, equiv, rtl, lvs, routing,
-drc, ir, power, gatesim (24 of 24), bench (15 of 15) and coverage. The mutant
-draw had not finished, so the run has no verdict yet.
+this database at commit a0c0b0a. 29 checks pass, among them frozen (outline,
+pins and pin order equal to A0's final tile), slack (36 of 36), electrical,
+clocks, equiv, lvs, routing, drc, ir, power, gatesim (24 of 24), bench
+(15 of 15), coverage, mutants and the goals. The verdict is ``SIGNOFF FAIL``
+on one check alone:
+
+.. code-block:: text
+
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for aca_tile-b0: run once with --record, and commit it
+   figures: ... setup_slack_ns=0.004217 hold_slack_ns=0.007441 power_mw=83.497 cell_area_um2=2451.1
+
+The run was made without ``--record``, so it wrote no figures to
+``runs/signoff.csv``. It must be made once more with ``--record`` and the
+rows committed. The utilization script gives 53.81% of A0's core, within the
+55% target.

@@ -41,8 +41,10 @@ A0's outline and the B0 front end 55.3%, against the 55% of the
 requirements. B0's bench passes 16 of 16 items on the B0 RTL at 11 cycles of
 return latency, with 100% of 838 lines and 98.8% of branches covered and 29 of
 30 mutants killed (20 of 20 in control logic). The B0 tile is routed in A0's
-outline with setup +4.3 ps and hold +7.6 ps (run b0-tile-1); the B0 front end
-and top are not yet laid out, so B0 is not signed off.
+outline with setup +4.3 ps and hold +7.6 ps (run b0-tile-1), and its
+sign-off run passes 29 checks, the frozen outline and pins among them, but
+fails on `record`, because that run was made without `--record`. The B0 front
+end and top are not yet laid out, so B0 is not signed off.
 
 Continuous integration (`bash .ci/run`) last passed in a fresh clone at
 commit aeb05ad (19 minutes). The SDCs set no slew limit on clock paths, so the
