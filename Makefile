@@ -24,7 +24,8 @@ pdn_script_aca_frontend := flow/pdn/partition.tcl
 pdn_script_aca_top := flow/pdn/top.tcl
 blocks_aca_top := $(PARTITIONS)
 synth_post_aca_top := flow/synth/strip_parameters.tcl
-block_views = $(foreach block,$(blocks_$(1)),$(BUILD)/$(block)/$(block).lef $(BUILD)/$(block)/$(block)_slow.lib $(BUILD)/$(block)/$(block)_fast.lib)
+block_views = $(foreach block,$(blocks_$(1)),$(BUILD)/$(block)/$(block).lef $(foreach corner,slow fast,$(BUILD)/$(block)/$(block)_$(corner).lib \
+  $(BUILD)/$(block)/$(block)_$(corner).clock))
 
 # Write the digest of a stage's inputs, and touch it only when the digest changes
 define digest
@@ -138,12 +139,15 @@ define view_rules
 $(BUILD)/$(1)/views.digest: FORCE | $(BUILD)/$(1)/3_2_place.odb
 	$$(call digest,$$(call view_inputs,$(1)) flow/abstract.tcl $(flow_files) $$(call settings_files,$(1)) $$(call sdc_files,$(1)))
 
-$(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1)_slow.lib $(BUILD)/$(1)/$(1)_typical.lib $(BUILD)/$(1)/$(1)_fast.lib &: $(BUILD)/$(1)/views.digest
+view_files_$(1) := $(BUILD)/$(1)/$(1).lef $(foreach corner,slow typical fast,$(BUILD)/$(1)/$(1)_$(corner).lib \
+  $(BUILD)/$(1)/$(1)_$(corner).clock)
+
+$$(view_files_$(1)) &: $(BUILD)/$(1)/views.digest
 	$$(call stage,$(1),4_abstract_slow,flow/abstract.tcl,ACA_CORNER=SS ACA_VIEW_SOURCE=$$(call view_source,$(1)))
 	$$(call stage,$(1),4_abstract_typical,flow/abstract.tcl,ACA_CORNER=TT ACA_VIEW_SOURCE=$$(call view_source,$(1)))
 	$$(call stage,$(1),4_abstract_fast,flow/abstract.tcl,ACA_CORNER=FF ACA_VIEW_SOURCE=$$(call view_source,$(1)))
 
-abstract-$(1): $(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1)_slow.lib $(BUILD)/$(1)/$(1)_typical.lib $(BUILD)/$(1)/$(1)_fast.lib
+abstract-$(1): $$(view_files_$(1))
 
 .PHONY: abstract-$(1)
 endef
@@ -231,8 +235,8 @@ ir-map:
 
 # Hand-off views of a level: routed database and DEF, GDS, LEF, Liberty at each corner, netlist, parasitics and the
 # constraints of both modes. The kit's extraction rules hold one RC corner, so one SPEF serves every timing corner.
-handoff_views = 6_final.odb 6_final.def 6_final.gds 6_final.v 6_final.spef $(1).lef $(1)_slow.lib $(1)_typical.lib \
-  $(1)_fast.lib
+handoff_views = 6_final.odb 6_final.def 6_final.gds 6_final.v 6_final.spef $(1).lef \
+  $(foreach corner,slow typical fast,$(1)_$(corner).lib $(1)_$(corner).clock)
 .PHONY: handoff $(foreach level,$(LEVELS),handoff-$(level))
 
 handoff: $(foreach level,$(LEVELS),handoff-$(level))

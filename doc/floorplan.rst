@@ -260,12 +260,20 @@ SRAM gets its own M5 straps at a 2.16 um pitch over the macro, which reach its
 M4 rails and join the M6 straps.
 
 The top routes signals up to M7 and carries power on M7, M8 and M9, with its
-supply pins on M9. M7 straps (0.544 um on 10.8 um) join the partitions' M6
-straps and, through stacked vias, the M2 rails of the top's own rows. M8 and M9
-straps are 1.6 um on 21.6 um. The M6 to M7 and M8 to M9 cuts are spaced (0.078
-and 0.114 um) because the default via arrays break the via spacing rules. The
-static drop of 3% per rail is split as 2% for the top and 1% for each partition,
-because the two drops add.
+supply pins on M9. Its own rows step up to M6 as the partitions' rows do (M5
+straps of 0.12 um and M6 straps of 0.288 um on 5.4 um). M7 straps (0.544 um)
+and M8 straps (1.6 um) run in VDD and VSS pairs on 5.4 um, the partitions' M6
+pitch, so every M6 pin strap of a partition meets a strap of its net every
+5.4 um. M9 straps are 1.6 um on 10.8 um. The M6 to M7 and M8 to M9 cuts are
+spaced (0.078 and 0.114 um) because the default via arrays break the via
+spacing rules. The static drop of 3% per rail is split as 2% for the top and 1%
+for each partition, because the two drops add.
+
+With each partition's current spread over its pin straps, this grid drops
+0.33% on VDD and 0.22% on VSS (``make ir-spread``, run top-route-4). The
+sign-off draws each partition's current at the centre of each pin strap
+instead, and reads 2.30% and 2.01%, most of it in the M6 between that node and
+the nearest M7 strap (``make ir-map``).
 
 Clocks
 ------
@@ -305,6 +313,21 @@ Port budgets count from the mean clock arrival at the port registers
 (``at_mean_arrival`` of the sign-off library), so they follow the clock tree
 once it is built.
 
+The top's clock runs from its pin up the top logic and east along the central
+channel in a trunk of BUFx16f stages about 50 um apart. Each partition's clock
+pin has a tap buffer of its own next to it, fed from the nearest trunk stage
+through BUFx4 delay stages. The top's own register tree is built by the tree
+builder behind delay stages at the root. The partitions' timing views carry
+the mean clock arrival at their registers for each corner (``LEVEL_slow.clock``
+and so on, written with the views, with the 30 ps transition that the tap
+gives at the pin), and the tree stage balances each branch on it. It pads the
+register tree to the latest partition within half a stage (about 13 ps), and
+then gives each partition the number of delay stages and the tap size that put
+its registers nearest to the top's registers, judged at the worse of SS and
+FF. The views' ``max_clock_tree_path`` is the latest register, 17 ps after
+the tile's mean, which had left every partition 11 to 16 ps ahead of the top's
+registers (run top-route-4).
+
 Partition budgets
 -----------------
 
@@ -320,6 +343,16 @@ of buffered M4 or M6 fits in one cycle without a register on the run.
 Each partition SDC therefore gives a port 800 - 150 = 650 ps outside the
 partition, in both directions, which leaves the partition 126 ps between pin
 and register after its own uncertainty.
+
+A partition is signed off with each input driven by a BUFx4 and 10 fF on each
+output, so its timing view bounds what the top may do at its pins. Each output
+pin carries a ``max_capacitance`` of 10 fF and each input pin a
+``max_transition`` of 160 ps, half the kit's 320 ps, which leaves the pin's own
+wire and its first cell inside the kit's limit. The view writer gives the pins
+no limits, so ``flow/abstract.tcl`` adds them. Without them the top's repair
+left the row buses unbuffered over up to 240 um, and the flat timing found 103
+cells inside the partitions over the kit's slew limit, up to 623 ps (run
+top-route-4), which the top's sign-off, reading the views, does not see.
 
 .. list-table:: Partition port budgets (func)
    :header-rows: 1

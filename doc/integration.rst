@@ -306,10 +306,10 @@ that face the block at the block's mean arrival, which is the arrival at the
 d ps earlier than that gives the descriptor inputs d ps more and the estimate
 return d ps less, and a later clock does the reverse. The same holds for
 ``apb_pclk`` at the APB master and for the export stream's receiver. The
-insertion delay is carried by the top's timing model. At the clock tree stage
-of run top-route-4 the mean arrival at the top's registers was 446.0 ps at SS
-and 255.7 ps at FF, and you should read the routed figure from the top's
-Liberty views.
+insertion delay is carried by the top's timing model, and the mean arrival
+at the top's registers for each corner is in ``aca_top_slow.clock`` and the
+other ``.clock`` files of the hand-off, measured on the routed block with a
+30 ps transition at the ``core_clk`` pin at SS (23 ps at TT, 18 ps at FF).
 
 Connecting the pipe
 -------------------
@@ -440,7 +440,11 @@ Views
      - abstract with pins, and obstructions over every layer the level uses
    * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
      - timing models at SS, TT and FF, each written in its own session from
-       the SDC without a driving cell
+       the SDC without a driving cell, with a ``max_transition`` of 160 ps on
+       every input and a ``max_capacitance`` of 10 fF on every output
+   * - ``LEVEL_slow.clock``, ``LEVEL_typical.clock``, ``LEVEL_fast.clock``
+     - the mean clock arrival at the level's registers, from which its port
+       budgets count, in ps after the ``core_clk`` pin
    * - ``6_final.v``
      - netlist without fill, decap and taps, in which the top instantiates the
        partitions

@@ -29,20 +29,20 @@ detailed_placement
 estimate_parasitics -placement
 read_tree_constraints
 
-# Read a partition's insertion delay at one corner from its timing view
+# Read a partition's mean clock arrival at its registers at one corner, written with its timing views
 # A view written from the placed partition has an ideal clock inside, so its registers sit at its pin
 proc insertion_delay {master corner} {
   global build_dir
   set final $build_dir/../$master/6_final.odb
-  set view $build_dir/../$master/${master}_$corner.lib
-  if {![file exists $final] || [file mtime $view] < [file mtime $final]} {
+  set file $build_dir/../$master/${master}_$corner.clock
+  if {![file exists $final] || [file mtime $file] < [file mtime $final]} {
     return 0.0
   }
-  set channel [open $view]
+  set channel [open $file]
   set text [read $channel]
   close $channel
-  if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> delay]} {
-    error "no max_clock_tree_path in the $corner view of $master"
+  if {![regexp {mean_clock_arrival_ps\s+(-?[0-9.]+)} $text -> delay]} {
+    error "no mean clock arrival in $file"
   }
   return $delay
 }
@@ -84,6 +84,21 @@ proc add_delay_stage {iterms x y} {
   place_at $buffer $x $y
   return [list [$buffer findITerm A]]
 }
+
+# Take a delay buffer out again, its loads back on its input net
+proc remove_delay_stage {buffer} {
+  set source [[$buffer findITerm A] getNet]
+  set net [[$buffer findITerm Y] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $source
+    }
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $net
+}
+
 set ::delay_stages 0
 
 # Measure the mean arrival at the top's own registers
@@ -159,27 +174,71 @@ dict for {name master} $partitions {
 set register_target [expr {max($register_target, [dict get $top_mean slow])}]
 puts [format "cts: registers of every level at %.1f ps (slow)" $register_target]
 
-# Pad each branch at its trunk end, and the register tree at its root, until its registers meet the target
-# at the slow corner; a BUFx4 stage adds about 26 ps there, and padding stops within 8 ps of the target
+# Pad the register tree at its root, until its mean lies within half a BUFx4 stage (about 26 ps) of the target
+set input $register_inputs
+for {set stage 1} {$stage < 40} {incr stage} {
+  set arrival [mean_clock_arrival core_clk slow]
+  if {$arrival > $register_target - 13} break
+  set input [add_delay_stage $input {*}$root_point]
+  estimate_parasitics -placement
+}
+set top_target {}
+foreach corner {slow fast} {
+  dict set top_target $corner [mean_clock_arrival core_clk $corner]
+}
+puts [format "cts: register tree padded by %d stages to %.1f ps (slow), %.1f ps (fast)" $stage \
+  [dict get $top_target slow] [dict get $top_target fast]]
+
+# Report how far a partition's registers lie from the top's registers, the worse of the two corners
+proc branch_error {name master} {
+  global top_target
+  set arrival [pin_arrival clkbuf_tap_$name/Y]
+  set error 0.0
+  foreach corner {slow fast} {
+    set offset [expr {[dict get $arrival $corner] + [insertion_delay $master $corner] - [dict get $top_target $corner]}]
+    set error [expr {max($error, abs($offset))}]
+  }
+  return $error
+}
+
+# Pad each branch at its trunk end to within a stage below the top's registers at the slow corner, then
+# choose one stage more or not and the tap's size by the worse corner
+# A BUFx4 stage is too coarse alone. The tap's size moves the pin by a few ps, and the far tiles' branches,
+# mostly wire, scale less from slow to fast than the padded ones.
+set tap_masters {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 dict for {name master} $partitions {
   lassign [dict get $taps $name] input point
   set input [list $input]
   for {set stage 0} {$stage < 40} {incr stage} {
     set arrival [expr {[dict get [pin_arrival clkbuf_tap_$name/Y] slow] + [insertion_delay $master slow]}]
-    if {$arrival > $register_target - 8} break
+    if {$arrival > [dict get $top_target slow] - 26} break
     set input [add_delay_stage $input {*}$point]
     estimate_parasitics -placement
   }
-  puts [format "cts: %s padded by %d stages to %.1f ps (slow)" $name $stage $arrival]
-}
-set input $register_inputs
-for {set stage 1} {$stage < 40} {incr stage} {
-  set arrival [mean_clock_arrival core_clk slow]
-  if {$arrival > $register_target - 8} break
-  set input [add_delay_stage $input {*}$root_point]
+  set tap [$block findInst clkbuf_tap_$name]
+  set best {}
+  foreach extra {0 1} {
+    if {$extra} {
+      set input [add_delay_stage $input {*}$point]
+    }
+    foreach tap_master $tap_masters {
+      $tap swapMaster [$db findMaster $tap_master]
+      estimate_parasitics -placement
+      set error [branch_error $name $master]
+      if {![llength $best] || $error < [lindex $best 0]} {
+        set best [list $error $extra $tap_master]
+      }
+    }
+  }
+  lassign $best error extra tap_master
+  if {!$extra} {
+    remove_delay_stage [[lindex $input 0] getInst]
+  }
+  $tap swapMaster [$db findMaster $tap_master]
   estimate_parasitics -placement
+  puts [format "cts: %s padded by %d stages with a %s tap, %.1f ps from the top's registers" $name \
+    [expr {$stage + $extra}] $tap_master $error]
 }
-puts [format "cts: register tree padded by %d stages to %.1f ps (slow)" $stage $arrival]
 global_connect
 detailed_placement
 estimate_parasitics -placement
@@ -203,6 +262,14 @@ puts $channel [join $lines "\n"]
 close $channel
 puts "cts: partition clocks\n[join $lines "\n"]"
 report_corners 4_cts_tree
+
+# Repair slew and load with a margin, which the partitions' pins need most
+# A partition's output may carry the 10 fF that it was signed off with, and the first buffer of a long net
+# can't always stand next to the pin. The margins leave room for the routed wire, which the placement
+# estimate undercounts.
+repair_design -slew_margin 10 -cap_margin 20
+detailed_placement
+estimate_parasitics -placement
 
 # Repair setup and hold at both corners, hold with a small margin
 repair_timing -setup_margin 10 -hold_margin 12 -repair_tns 100 -verbose

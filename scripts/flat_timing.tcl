@@ -308,6 +308,18 @@ puts "flat: every loaded net carries its parasitics"
 # Check that every path is constrained
 check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops >> $report
 
+# Check slew and capacitance across the hierarchy against the cells' limits
+# The top's sign-off reads each partition as its timing view, so a top net's transition into a partition's
+# first cell is seen only here.
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -violators
+set limits_text [sta::redirect_string_end]
+set limit_misses [regexp -all {\(VIOLATED\)} $limits_text]
+set channel [open $report a]
+puts $channel "\nSlew and capacitance across the hierarchy ($limit_misses violations)\n$limits_text"
+close $channel
+puts "flat: $limit_misses slew and capacitance violations"
+
 # Worst slack of each check
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
@@ -406,13 +418,13 @@ close $channel
 puts "flat: port registers across the partition boundaries\n[join $skew_lines "\n"]"
 
 # Judge setup at the slow corner and hold at the fast one, with the other reported
-set summary [format "flat: %s %s setup %.1f ps (tns %.1f) hold %.1f ps (tns %.1f), %d boundaries over %.0f ps" \
-  $mode $corner $setup $setup_tns $hold $hold_tns $skew_misses $skew_limit]
+set summary [format "flat: %s %s setup %.1f ps (tns %.1f) hold %.1f ps (tns %.1f), %d boundaries over %.0f ps, %d limit violations" \
+  $mode $corner $setup $setup_tns $hold $hold_tns $skew_misses $skew_limit $limit_misses]
 set channel [open $out_dir/summary_${mode}_$corner.txt w]
 puts $channel $summary
 close $channel
 puts $summary
-if {($corner eq "SS" && $setup < 0) || ($corner eq "FF" && $hold < 0) || $skew_misses > 0} {
+if {($corner eq "SS" && $setup < 0) || ($corner eq "FF" && $hold < 0) || $skew_misses > 0 || $limit_misses > 0} {
   fail "$mode $corner, see $report"
 }
 puts "flat: PASS $mode $corner"
