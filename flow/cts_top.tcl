@@ -160,6 +160,14 @@ dict for {name master} $partitions {
 
 # Move the register tree behind a first delay stage, so that the port's net carries its final load
 set register_inputs [add_delay_stage $register_inputs {*}$root_point]
+
+# Feed the register tree from the trunk at the west end of the central channel
+# Its path then holds the trunk's first two stages and about 100 um of wire back to the root, as the
+# partitions' branches hold trunk and wire. Padded in cells alone, it sped up from SS to FF by 11 to 31 ps
+# more than the partitions' branches (flat timing of top-route-4).
+set feed [lindex $trunk_nets 1 0]
+[lindex $register_inputs 0] disconnect
+[lindex $register_inputs 0] connect $feed
 global_connect
 estimate_parasitics -placement
 read_tree_constraints
