@@ -261,19 +261,22 @@ M4 rails and join the M6 straps.
 
 The top routes signals up to M7 and carries power on M7, M8 and M9, with its
 supply pins on M9. Its own rows step up to M6 as the partitions' rows do (M5
-straps of 0.12 um and M6 straps of 0.288 um on 5.4 um). M7 straps (0.544 um)
-and M8 straps (1.6 um) run in VDD and VSS pairs on 5.4 um, the partitions' M6
-pitch, so every M6 pin strap of a partition meets a strap of its net every
-5.4 um. M9 straps are 1.6 um on 10.8 um. The M6 to M7 and M8 to M9 cuts are
+straps of 0.12 um and M6 straps of 0.288 um on 5.4 um). M8 straps (1.6 um)
+run in VDD and VSS pairs on 5.4 um, the partitions' M6 pitch, and M7 straps
+(0.544 um) in pairs on 2.7 um, so every M6 pin strap of a partition meets a
+strap of its net every 2.7 um. M9 straps are 1.6 um on 10.8 um. The M6 to M7 and M8 to M9 cuts are
 spaced (0.078 and 0.114 um) because the default via arrays break the via
 spacing rules. The static drop of 3% per rail is split as 2% for the top and 1%
 for each partition, because the two drops add.
 
-With each partition's current spread over its pin straps, this grid drops
-0.33% on VDD and 0.22% on VSS (``make ir-spread``, run top-route-4). The
-sign-off draws each partition's current at the centre of each pin strap
-instead, and reads 2.30% and 2.01%, most of it in the M6 between that node and
-the nearest M7 strap (``make ir-map``).
+The sign-off draws each partition's current at the centre of each of its pin
+straps. With M7 at 5.4 um it read 2.30% on VDD and 2.01% on VSS, most of it in
+the M6 between that node and the nearest M7 strap (``make ir-map``, run
+top-route-4), while the same grid with the current spread over the straps
+dropped 0.33% and 0.22% (``make ir-spread``). Halving the M7 pitch halves the
+longest such M6 run, and the sign-off then reads 1.47% and 1.11% on the same
+placement. M7 carries few of the top's signals (1.3% of its tracks at global
+routing), so the denser straps cost the router little.
 
 Clocks
 ------
@@ -317,7 +320,12 @@ The top's clock runs from its pin up the top logic and east along the central
 channel in a trunk of BUFx16f stages about 50 um apart. Each partition's clock
 pin has a tap buffer of its own next to it, fed from the nearest trunk stage
 through BUFx4 delay stages. The top's own register tree is built by the tree
-builder behind delay stages at the root. The partitions' timing views carry
+builder behind delay stages at the root, and these are fed from the trunk's
+second stage at the west end of the channel, 100 um north of the root. The
+register tree's path then carries trunk stages and wire as the partitions'
+branches do, so that it keeps pace with them from SS to FF. Fed from the
+clock pin and padded in cells alone, it ran 11 to 31 ps further ahead of the
+partitions at FF than at SS (run top-route-4). The partitions' timing views carry
 the mean clock arrival at their registers for each corner (``LEVEL_slow.clock``
 and so on, written with the views, with the 30 ps transition that the tap
 gives at the pin), and the tree stage balances each branch on it. It pads the

@@ -280,13 +280,15 @@ detailed_placement
 estimate_parasitics -placement
 
 # Repair setup and hold at both corners, hold with a small margin
-repair_timing -setup_margin 10 -hold_margin 12 -repair_tns 100 -verbose
+# The scan links through the export entries take most of the hold buffers. B0's top needed more than the
+# resizer's default cap of 20% of the instances (RSZ-0060 at 3,924 buffers, with hold already met at +10 ps).
+repair_timing -setup_margin 10 -hold_margin 12 -repair_tns 100 -max_buffer_percent 40 -verbose
 detailed_placement
 estimate_parasitics -placement
 if {[sta::worst_slack_cmd max] < 0} {
   allow_slvt
   repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
-  repair_timing -hold -hold_margin 12 -verbose
+  repair_timing -hold -hold_margin 12 -max_buffer_percent 40 -verbose
   detailed_placement
   estimate_parasitics -placement
 }
