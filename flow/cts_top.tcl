@@ -274,8 +274,9 @@ report_corners 4_cts_tree
 # Repair slew and load with a margin, which the partitions' pins need most
 # A partition's output may carry the 10 fF that it was signed off with, and the first buffer of a long net
 # can't always stand next to the pin. The margins leave room for the routed wire, which the placement
-# estimate undercounts.
-repair_design -slew_margin 10 -cap_margin 20
+# estimate undercounts: with 10% and 20% the routed nets still reached 173 ps at a tile's input and
+# 11.3 fF at a tile's output (top-route-6).
+repair_design -slew_margin 30 -cap_margin 40
 detailed_placement
 estimate_parasitics -placement
 
