@@ -769,9 +769,13 @@ The request register follows ``cfg_valid`` one cycle late, so the front end can
 still perform the held write in the cycle in which ``cfg_valid`` falls, if the
 pending write left just then. Its ``cfg_ready`` then arrives after the top has
 left the transfer. The top stores ``WEIGHT_C`` on that ``cfg_ready`` all the
-same, so the top and the tiles agree in every case. Every other access to the
-front end is performed as in revision A0, because the front end answers every
-``cfg_valid`` it has seen within two cycles.
+same, so the top and the tiles agree in every case. An APB reset therefore
+never splits a weight write, because a held write that the front end performs
+by the edge after the one on which ``cfg_valid`` falls goes to all four tiles in
+one slot and into ``WEIGHT_C``, and a held write not performed by then reaches
+none of them. Every other access to the front end is performed as in revision
+A0, because the front end answers every ``cfg_valid`` it has seen within two
+cycles.
 
 The first access after the APB reset is served as in revision A0. No
 ``cfg_ready`` of the withdrawn transfer is left to end it, because the last one

@@ -66,3 +66,5 @@ b0-tile-1,aca_tile-b0,final,4.3,0.0,7.6,0,0,4738,
 top-route-6,aca_top,place,54.4,0.0,19.1,,,,
 top-route-6,aca_top,cts,12.9,0.0,11.7,,,,
 top-route-6,aca_top,grt,8.2,0.0,12.0,0,,40802,
+top-route-6,aca_top,route,-20.7,-56.7,8.4,0,0,,
+top-route-6,aca_top,final,16.0,0.0,8.4,0,0,,
