@@ -68,3 +68,14 @@ top-route-6,aca_top,cts,12.9,0.0,11.7,,,,
 top-route-6,aca_top,grt,8.2,0.0,12.0,0,,40802,
 top-route-6,aca_top,route,-20.7,-56.7,8.4,0,0,,
 top-route-6,aca_top,final,16.0,0.0,8.4,0,0,,
+top-route-7,aca_top,place,54.4,0.0,19.1,,,,
+top-route-7,aca_top,cts,12.6,0.0,11.7,,,,
+top-route-7,aca_top,grt,7.2,0.0,12.0,0,,40815,
+b0-frontend-1,aca_frontend-b0,place,1.2,0.0,11.2,,,,
+b0-frontend-1,aca_frontend-b0,cts,-0.8,-1.5,11.9,,,,
+b0-frontend-1,aca_frontend-b0,grt,-3.1,-5.8,8.5,0,,3283,
+b0-frontend-1,aca_frontend-b0,route,-7.8,-63.5,5.1,0,0,,
+b0-frontend-1,aca_frontend-b0,final,0.0,0.0,5.1,0,0,,
+b0-top-1,aca_top-b0,place,16.6,0.0,9.0,,,,
+b0-top-1,aca_top-b0,cts,10.1,0.0,11.8,,,,
+b0-top-1,aca_top-b0,grt,4.7,0.0,12.0,0,,41128,

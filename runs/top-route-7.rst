@@ -1,0 +1,115 @@
+top-route-7
+===========
+
+This run takes three fixes into the top from top-route-6 and an IR
+experiment on top-route-4's database. It starts from the power grid.
+
+- The top's M7 straps run at 2.7 um, half the partitions' M6 pitch. The
+  sign-off draws each partition's current at the centre of each M6 pin strap,
+  and at 5.4 um most of the 2.30% drop lay in the M6 between that node and the
+  nearest M7 strap. With the grid rebuilt at 2.7 um on top-route-4's placed
+  and routed database, the sign-off's ir check read 1.47% on VDD and 1.11% on
+  VSS.
+- The top's register tree is fed from the trunk's second stage, at the west
+  end of the central channel, instead of from the clock pin. Its path then
+  carries trunk stages and 100 um of wire back to the root, as the partitions'
+  branches do. Padded in cells alone, it had sped up from SS to FF by 11 to
+  31 ps more than the partitions' branches (flat timing of top-route-4).
+- The tree stage repairs slew and load with margins of 30% and 40%, up from
+  10% and 20%, and its hold repair may insert buffers up to 40% of the
+  instances.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup SS
+     - Hold FF
+     - Notes
+   * - placement
+     - +54.4 ps
+     - +19.1 ps
+     - the same placement as top-route-6
+   * - clock tree
+     - +12.6 ps
+     - +11.7 ps
+     - register tree padded by 4 stages (was 7); every partition within 7.7 ps
+       of the top's registers at SS and FF (estimate; top-route-6: 23.5 ps)
+   * - global route
+     - +7.2 ps
+     - +12.0 ps
+     - no overflow, 16.4% of the resources used
+   * - detailed route
+     - +10.5 ps
+     - +8.9 ps
+     - 5,453, 654, 379, 15, 0 markers in 1 h 39 min at 12 threads
+   * - final
+     - +10.5 ps
+     - +8.9 ps
+     - shift hold +12.1 ps; the swap ECO found no setup or hold miss
+
+.. code-block:: text
+
+   pin          corner     pin_ps  inside_ps register_ps     top_ps
+   u_frontend   slow        285.9      158.1      444.0      436.3
+   u_frontend   fast        166.9       95.9      262.8      262.4
+   u_tile2      slow        262.8      169.3      432.1      436.3
+   u_tile2      fast        161.5      103.9      265.4      262.4
+   u_tile3      slow        260.6      169.3      429.9      436.3
+   u_tile3      fast        164.5      103.9      268.4      262.4
+
+Flat timing
+-----------
+
+Every boundary is now within 30 ps at both corners, and no cell is over its
+slew or load limit anywhere in the hierarchy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Boundary
+     - Spread SS
+     - Spread FF
+   * - ``u_frontend``
+     - 28.4 ps
+     - 22.4 ps
+   * - ``u_tile0``
+     - 19.1 ps
+     - 14.1 ps
+   * - ``u_tile1``
+     - 23.6 ps
+     - 17.1 ps
+   * - ``u_tile2``
+     - 18.2 ps
+     - 17.1 ps
+   * - ``u_tile3``
+     - 22.2 ps
+     - 19.8 ps
+
+Setup is +0.5 ps in func at SS and +4,259 ps in shift; hold is +7.7 ps in
+func and +8.6 ps in shift at FF, and +23.0 ps and +30.0 ps at SS.
+
+Pins over the views' limits
+---------------------------
+
+The larger margins did not bound the runs that cross a tile. Five tile inputs
+ended over 160 ps, each on a BUFx10 beside ``u_tile2``'s pins that drives
+``u_tile3``'s pin 96 um away, over ``u_tile2``, where no row can take a
+buffer, and one front-end output carried 10.28 fF at FF in the sign-off's
+extraction (under 10 fF in the flow's own):
+
+.. code-block:: text
+
+   u_tile3/upd_length[9]                 160.00  174.56  -14.56 (VIOLATED)
+   u_tile3/upd_length[10]                160.00  174.02  -14.02 (VIOLATED)
+   u_tile2/upd_class[3]                  160.00  173.61  -13.61 (VIOLATED)
+
+The routed ECO stage ``flow/eco_top.tcl`` (``5_4_eco_top``) therefore puts a
+BUFx4 beside each partition pin that is within 5% of its view's limit, just
+outside the partition's nearest edge, legalizes the new cells with every
+other cell locked, and routes the changed nets again. On this database it
+took 10 pins (six tile inputs, four front-end outputs); the legalizer moved
+the new buffers by 1.7 um at most.

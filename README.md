@@ -21,30 +21,55 @@ is cut out. `runs/aca_top_routed.png` shows the whole GDS.
 
 Revision A0's RTL is frozen (see below). The row tile and the front end are
 signed off: the `signoff run` of each gives `SIGNOFF PASS` (runs tile-route-3
-and frontend-route-2, 28 and 27 checks). The top level is routed to GDS, and
-its last whole `signoff run` (run top-route-4, commit a411a49) passes 24
-checks, hold, port skew, DRC and LVS among them. It fails on two slew pins at
-the inputs of the buffers on `u_tile3`'s sweep-data bits 14 and 15, and its IR
-drop of 2.30% is listed as a fault of the tool's model (a `tool:` row in
-`signoff/pending`, with the own check `make ir-spread` at 0.33% standing in),
-so the design is not signed off. Run top-route-5 repaired long nets with a
-slew margin at the tree stage, but the miss only moved to another bit of the
-same bus (359 ps), and its hold and clock spread were worse, so the scripts
-and the build stay at top-route-4 (`runs/top-route-5.rst`). The flat timing meets setup and hold in both modes, and fails only on the
-front end's boundary clock spread (31.8 ps against 30).
+and frontend-route-2). Their timing views were written again from the same
+final databases, now with a 160 ps transition limit on every input, a 10 fF
+load limit on every output and the mean clock arrival at their registers.
 
-Revision B0 (per-class weighted counting) is specified, its plan has been
-through its design review (`doc/design_review.rst`), and its RTL and bench are
-written as patches in `eco/b0/` that make applies to a copy of the committed
-tree in `build/b0/` (`eco/b0.mk`). Synthesized, the B0 tile fills 53.8% of
-A0's outline and the B0 front end 55.3%, against the 55% of the
-requirements. B0's bench passes 16 of 16 items on the B0 RTL at 11 cycles of
-return latency, with 100% of 838 lines and 98.8% of branches covered and 29 of
-30 mutants killed (20 of 20 in control logic). The B0 tile is routed in A0's
-outline with setup +4.3 ps and hold +7.6 ps (run b0-tile-1), and its
-sign-off run passes 29 checks, the frozen outline and pins among them, but
-fails on `record`, because that run was made without `--record`. The B0 front
-end and top are not yet laid out, so B0 is not signed off.
+The top level's last `signoff run` is on run top-route-7 (scripts at commit
+af0d322, `runs/top-route-7.rst`), with drc still running when this was
+written. Every check that has reported passes except electrical, among them slack,
+clocks, ir (1.47% on VDD and 1.11% on VSS against 2%), lvs, routing,
+gatesim, bench, coverage and mutants. Electrical fails on five tile inputs over
+the views' 160 ps (worst 174.6 ps) and one front-end output at 10.28 fF
+against 10. Those nets cross `u_tile2`, where no row can take a buffer, so the
+routed ECO stage `5_4_eco_top` now puts a buffer beside every partition pin
+within 5% of its limit (10 pins on this database). Its run was still routing
+when this was written, so the design is not signed off. The flat timing passes
+in every mode and corner for the first time: setup +0.5 ps, hold +7.7 ps in
+func and +8.6 ps in shift at FF, no cell over its slew or load limit, and every
+partition boundary within 30 ps (28.4 ps at the front end at SS).
+
+What changed at the top in this round, and why:
+
+- Top-route-6 found, through a new slew and load check in the flat timing,
+  that the row buses ran unbuffered over up to 240 um, because the
+  partitions' views carried no pin limits. On top-route-4 103 cells inside the
+  partitions were over the kit's 320 ps, up to 623 ps, which the top's
+  sign-off, reading the views, did not see. The views now carry the limits,
+  and the top repairs against them.
+- The IR items that were open as `tool:` rows are closed by the grid: with M7
+  at 2.7 um, half the partitions' M6 pitch, the sign-off's drop fell from
+  2.30% to 1.47%.
+- The top's register tree is fed from the trunk and each partition's branch
+  is balanced on the mean arrival at its registers, at the worse of SS and FF.
+  The front end's boundary spread went from 31.8 ps (top-route-4) and 41.6 ps
+  (top-route-6) to 28.4 ps.
+
+One `make signoff` from an empty `build/` has not been run yet, so the
+partitions' rebuild at the pinned thread counts is not yet shown to repeat
+their signed-off databases exactly.
+
+Revision B0 (per-class weighted counting) is specified, reviewed
+(`doc/design_review.rst`), and written as patches in `eco/b0/` that make applies
+to a copy of the committed tree in `build/b0/` (`eco/b0.mk`). B0's bench passes
+16 of 16 items, with 100% of 838 lines and 98.8% of branches covered and 29 of
+30 mutants killed (20 of 20 in control logic); it now also covers a weight
+write that waits for word 255 of a sweep, an APB reset on the edges around a
+held write's turn in all four rows, and a model trace whose sweep runs through
+word 255. The B0 tile (b0-tile-1) and front end (b0-frontend-1) are routed in
+A0's outlines, and their sign-off runs with `--record` were under way when this
+was written. The B0 top (b0-top-1) was in detailed routing. B0 is not signed
+off.
 
 Continuous integration (`bash .ci/run`) last passed in a fresh clone at
 commit aeb05ad (19 minutes). The SDCs set no slew limit on clock paths, so the
@@ -59,32 +84,33 @@ clock-pin slew is judged by the sign-off's own clock check alone.
 | Hold, tile, routed, FF | 8 ps uncertainty | +7.9 ps func, +7.4 ps shift | tile-route-3 | met |
 | Core clock, front end, routed, setup at SS | 0.8 ns | WNS +0.1 ps after the swap ECO | frontend-route-2 | met |
 | Hold, front end, routed, FF | 8 ps uncertainty | +7.2 ps func, +8.6 ps shift | frontend-route-2 | met |
-| Core clock, top, routed, setup at SS | 0.8 ns | WNS +9.5 ps; flat +0.5 ps | top-route-4 | met |
-| Hold, top, routed, FF | 8 ps uncertainty | +9.0 ps; flat +7.6 ps func, +8.6 ps shift (+13.7 ps at SS) | top-route-4 | met |
-| Port-register skew at the top | 40 ps from the mean | passes (epoch tick register +27 ps at global route) | top-route-4 | met |
-| Top clock tree across partition boundaries | 30 ps | tiles 23.4 to 27.4 ps, front end 31.8 ps (flat, SS); all within 30 at FF | top-route-4 | open at the front end |
+| Core clock, top, routed, setup at SS | 0.8 ns | WNS +10.5 ps; flat +0.5 ps | top-route-7 | met |
+| Hold, top, routed, FF | 8 ps uncertainty | +8.9 ps func, +12.1 ps shift; flat +7.7 ps func, +8.6 ps shift | top-route-7 | met |
+| Port-register skew at the top | 40 ps from the mean | clocks passes | top-route-7 | met |
+| Top clock tree across partition boundaries | 30 ps | front end 28.4 ps, tiles 18.2 to 23.6 ps at SS; 14.1 to 22.4 ps at FF (flat) | top-route-7 | met |
+| Slew and load across the hierarchy | the kit's limits inside every level | no cell over (flat); 5 tile inputs over the views' 160 ps and 1 front-end output over 10 fF in the sign-off | top-route-7 | open at the partitions' pins |
 | SLVT share per partition | 25% at most | tile 0.6%, front end 2.1% (final databases) | tile-route-3, frontend-route-2 | met |
 | Utilization of the final partitions | | tile 55.6%, front end 61.2% of the core, cells and SRAMs without fill | tile-route-3, frontend-route-2 | reported |
 | Static IR drop, partition share | 1% | passes in both partitions' runs | tile-route-3, frontend-route-2 | met (estimate: SRAM power as stated) |
-| Static IR drop, top share | 2% | sign-off 2.30% VDD, 2.01% VSS with each partition drawn at its straps' centres; 0.33% and 0.22% with the current spread over the straps (`make ir-spread`) | top-route-4 | open (`tool:` row) |
-| DRC and LVS | no marker beyond a stock block's | pass at every level | tile-route-3, frontend-route-2, top-route-4 | met |
+| Static IR drop, top share | 2% | 1.47% VDD, 1.11% VSS | top-route-7 | met (estimate: SRAM power as stated) |
+| DRC and LVS | no marker beyond a stock block's | pass at the tile and front end; the top's LVS passes, its DRC is in the run above | tile-route-3, frontend-route-2, top-route-7 | met at the partitions |
 | Partition utilization at RTL freeze | 51% | tile 51.2%, front end 51.0% | synthesis of the frozen RTL | met |
 | Top channels | 10 um at most | 9.72 um and 8.1 um | floorplan check | met |
 | Cells | about 117,000 planned | 83,039 (4 x 14,502 + 12,720 + 12,311) synthesized | synthesis of the frozen RTL | below plan; see below |
 | Coverage | 90% of lines and branches | 100% of 758 lines, 98.8% of 321 branches | `make function` at commit f1e0fd5 | met |
 | Mutants, top-level draw | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | `make function` at commit f1e0fd5 | met, two survivors listed below |
 | Mutants, tile draw | 26 of 30, 14 of 20 in control | 30 of 30, 16 of 20 | tile-route-3 | met |
-| Sign-off | `SIGNOFF PASS` at every level | tile and front end pass; the top fails on 2 slew pins, and ir is open as a `tool:` row (24 checks pass) | tile-route-3, frontend-route-2, top-route-4 | open at the top |
+| Sign-off | `SIGNOFF PASS` at every level | tile and front end pass; the top fails on electrical at 6 partition pins | tile-route-3, frontend-route-2, top-route-7 | open at the top |
 | Four-state reset check | no control output unknown after reset | none at any level; self-test fails as it should | `make four-state` at commit dbc241a | met |
-| Scan shift simulation | every chain flushes | tile 4 chains (574, 574, 574, 572), front end 4 chains (546, 546, 546, 545), top 5 chains (3,753, 3,753, 3,753, 3,742, 82 with the partitions' flops); self-test catches all three broken copies | `make scan-shift` on the final netlists of top-route-4 | met |
-| Flat timing across the levels | setup at SS, hold at SS and FF, both modes | setup +0.5 ps func, +4,254 ps shift; hold +7.6 ps func and +8.6 ps shift at FF; every loaded net annotated; self-test catches scaled, missing and short parasitics | `make flat-timing` on the final netlists of top-route-4 | met, boundary spread open |
+| Scan shift simulation | every chain flushes | tile 4 chains (574, 574, 574, 572), front end 4 chains (546, 546, 546, 545), top 5 chains (3,753, 3,753, 3,753, 3,742, 82 with the partitions' flops); self-test catches all three broken copies | `make scan-shift` on the final netlists of top-route-4 | met (not yet run on top-route-7) |
+| Flat timing across the levels | setup at SS, hold at SS and FF, both modes, slew and load, boundaries within 30 ps | all four sessions pass; the slew and load check failed top-route-4 with 103 cells | `make flat-timing` on the final netlists of top-route-7 | met |
+| B0 utilization of A0's outline | 55% (the check allows 0.5 points) | tile 53.8%, front end 55.3% (synthesis) | `make b0-utilization-*` | met at the front end; open at the tile, whose B0 logic fills 1.2 points less, and no logic is added to reach a size |
 
 The tile's and the front end's figures come from their runs tile-route-3 and
 frontend-route-2 at commit fb2447c, and their sign-off figures are recorded in
-`runs/signoff.csv`. The top's come from run top-route-4, placed and routed
-from the scripts of commit f0ec1c6, with its sign-off, flat timing, scan shift
-and IR checks at commit a411a49 (`runs/top-route-4.rst`). Run records are in
-`runs/`.
+`runs/signoff.csv`. The top's come from run top-route-7, placed and routed
+from the scripts of commit af0d322 (`runs/top-route-7.rst`). Run records are
+in `runs/`.
 
 `BUCKETS_PER_WORD` is 8, the largest accepted value, because the first
 synthesis came to 79,208 cells in all, below the planned 117,000, and the
@@ -107,32 +133,21 @@ cells and SRAMs fill 51% of each partition's core (`doc/floorplan.rst`).
 
 Open items:
 
-- Top slew: two pins over the 320 ps limit at SS (333.5 and 325.0 ps) at the
-  inputs of `place1019` and `place1018`, which take `u_tile3`'s sweep-data bits
-  14 and 15 from 146 um away (run top-route-4). The tile's output drives that
-  run, so the swap ECO cannot reach it. A 15% slew margin at the tree stage
-  (run top-route-5, 10 buffers on 6 nets) only moved the miss to bit 2 at
-  359 ps. Placement repair puts one buffer in the channel for each of these
-  nets, so the next run must bound the wire that the tile's pin drives, for
-  example with a buffer placed next to each sweep-data pin of the far tiles.
-- Top IR drop: 2.30% on VDD and 2.01% on VSS in the sign-off against the top's
-  2%, down from 5.87% and 5.50% with a grid whose M7 and M8 straps now run at
-  the partitions' 5.4 um pitch. The sign-off draws each partition's current at
-  the centre of each of its M6 pin straps, and 66 to 88% of a tile's drop lies
-  in the M6 between the nearest M7 strap and that node (`make ir-map`,
-  `runs/aca_top_ir_drop.png`). The top's own cells read 0.27%. With each
-  partition's current spread over its straps, `make ir-spread` reads 0.33% and
-  0.22%, and the same script with the current lumped reproduces the sign-off's
-  figures. The item stays open as a `tool:` row in `signoff/pending`, and the
-  spread check stands in for it.
-- Flat timing: the registers on the paths through the front end's ports,
-  which include the tiles' input registers, spread over 31.8 ps at SS against
-  the plan's 30 ps. The partitions' branches are padded in BUFx4 stages of
-  about 26 ps, which leave the tiles about 5 ps ahead of the top's registers.
-- Top detailed routing takes about 1.5 hours at 12 threads (seven passes, 5,961
-  markers in the first). The grid that steps up through M5 eased the first
-  pass by 9% only, so the stacked vias were not the main load; most markers
-  are M2 and M3 spacing in the top logic.
+- One `make signoff` from an empty `build/` at one commit, for both revisions,
+  has not been run. Until it is, no level's sign-off is shown to come from a
+  clean rebuild, and release 1.0 is not made.
+- Top electrical: five tile inputs over the views' 160 ps (worst
+  `u_tile3/upd_length[9]` at 174.6 ps) and one front-end output at 10.28 fF
+  against 10 (run top-route-7). Repair margins of 10% (top-route-6) and 30%
+  (top-route-7) at the tree stage did not bound the nets that cross
+  `u_tile2`, so the routed ECO stage `5_4_eco_top` buffers each partition pin
+  within 5% of its limit. Its first run had not finished when this was
+  written.
+- Top detailed routing takes 1.5 to 1.8 hours at 12 threads (five to seven
+  passes, about 5,500 markers in the first), most of them M2 and M3 spacing in
+  the top logic.
+- The scan shift simulation and `make handoff` have not yet been run on
+  top-route-7's netlist.
 - The random word of each row is built so that each of its bits depends only
   on the 17 bits of the hashed input at and below it. For one flow, whose input
   changes by its sequence number, the high bits therefore change slowly
@@ -143,17 +158,20 @@ Open items:
   by reading the design while revision B0 was specified. A0 is frozen, and B0
   must give A0's counts at weight 128, so both keep it; B0's own rounding bits
   avoid it.
-- `make handoff` has been run for the top (top-route-4) but not yet again for
-  the partitions, whose hand-off now also carries the routed database.
-- Revision B0: the front end and the top are still to be laid out, and no
-  B0 level has a whole sign-off figure yet. The B0 bench does not yet cover a
-  weight write that the front end performs in the cycle in which the top
-  withdraws it after an APB reset (the specification leaves that outcome
-  open), a weight write that waits for the last operation of a sweep, or a
-  sweep that reaches word 255 inside a model trace. Gate-level simulation of
-  B0 has not been run. A0's own bench fails on B0 only where it reads `ID`,
-  which B0 changes; B0's bench expects the new value. One B0 mutant survives,
-  the same `clear_count[5]` inversion as in A0.
+- Revision B0: the B0 tile and front end are routed, the top is being routed,
+  and no B0 level has a whole sign-off figure yet. The B0 tile's logic fills
+  53.8% of A0's core against the 55% that the plan gives for the drop (the
+  check allows 0.5 points); no logic is added to reach a size. In the B0
+  bench's case of a weight write made while the front end holds word 255 of
+  a sweep, the pipe leaves no idle slot for 170 slots while the write
+  crosses, so that sweep (5,552 cycles) does not meet the condition of the
+  6,000-cycle bound. The case with one idle slot in every 21 throughout ends in
+  5,402 cycles, but its write is performed before word 244 is swept. The
+  specification does not promise that a sweep operation is taken at every
+  idle slot, which both cases assume. Gate-level simulation of B0 at the top
+  has not been run. A0's own bench fails on B0 only where it reads `ID`, which
+  B0 changes; B0's bench expects the new value. One B0 mutant survives, the
+  same `clear_count[5]` inversion as in A0.
 - Two mutants of the top-level draw survive, and by analysis neither can
   change any port. With the front end's `clear_count[5]` inverted
   (aca_frontend.sv line 82) the counter reads k XOR 32 on even cycles and k on
