@@ -47,7 +47,6 @@ threads_aca_frontend_5_3_eco_plan := 6
 threads_aca_frontend_5_3_eco := 6
 threads_aca_top := 8
 threads_aca_top_5_2_route := 12
-threads_aca_top_5_4_eco_top := 12
 
 # Run one of the own OpenROAD stages, with its log under the level's folder
 define stage

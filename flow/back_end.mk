@@ -19,7 +19,6 @@ define klayout_step
 endef
 
 cts_script_aca_top := flow/cts_top.tcl
-routed_stage_aca_top := 5_4_eco_top
 
 define back_end_rules
 # Clock tree and repair in functional mode, then hold repair in shift mode
@@ -59,12 +58,11 @@ $(BUILD)/$(1)/5_3_eco.odb: $(BUILD)/$(1)/5_3_eco.digest
 eco-$(1): $(BUILD)/$(1)/5_3_eco.odb
 
 # Final database, DEF, netlist and parasitics, with the routed timing of both modes
-routed_stage_$(1) ?= 5_3_eco
-$(BUILD)/$(1)/6_final.digest: FORCE | $(BUILD)/$(1)/$$(routed_stage_$(1)).odb
-	$$(call digest,$(BUILD)/$(1)/$$(routed_stage_$(1)).odb $(final_files) $(back_end_files) $$(call settings_files,$(1)) $$(call sdc_files,$(1)))
+$(BUILD)/$(1)/6_final.digest: FORCE | $(BUILD)/$(1)/5_3_eco.odb
+	$$(call digest,$(BUILD)/$(1)/5_3_eco.odb $(final_files) $(back_end_files) $$(call settings_files,$(1)) $$(call sdc_files,$(1)))
 
 $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.v &: $(BUILD)/$(1)/6_final.digest
-	$$(call stage,$(1),6_final,flow/final.tcl,ACA_ROUTED_STAGE=$$(routed_stage_$(1)))
+	$$(call stage,$(1),6_final,flow/final.tcl,ACA_ROUTED_STAGE=5_3_eco)
 	$$(call stage,$(1),6_report_shift,flow/final_report.tcl,ACA_MODE=shift)
 
 # Stream the GDS from the DEF, the fakeregfiles left empty since they have no layout
@@ -88,10 +86,3 @@ final-$(1): $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.gds $(BUILD)/$(1)/re
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call back_end_rules,$(level))))
-
-# Top: a buffer beside each partition pin that the routed nets still hold over its view's limits
-$(BUILD)/aca_top/5_4_eco_top.digest: FORCE | $(BUILD)/aca_top/5_3_eco.odb
-	$(call digest,$(BUILD)/aca_top/5_3_eco.odb flow/eco_top.tcl $(back_end_files) $(call settings_files,aca_top) $(call sdc_files,aca_top))
-
-$(BUILD)/aca_top/5_4_eco_top.odb: $(BUILD)/aca_top/5_4_eco_top.digest
-	$(call stage,aca_top,5_4_eco_top,flow/eco_top.tcl)

@@ -107,9 +107,15 @@ extraction (under 10 fF in the flow's own):
    u_tile3/upd_length[10]                160.00  174.02  -14.02 (VIOLATED)
    u_tile2/upd_class[3]                  160.00  173.61  -13.61 (VIOLATED)
 
-The routed ECO stage ``flow/eco_top.tcl`` (``5_4_eco_top``) therefore puts a
-BUFx4 beside each partition pin that is within 5% of its view's limit, just
-outside the partition's nearest edge, legalizes the new cells with every
-other cell locked, and routes the changed nets again. On this database it
-took 10 pins (six tile inputs, four front-end outputs); the legalizer moved
-the new buffers by 1.7 um at most.
+A routed ECO stage was tried on this database. It put a BUFx4 beside each
+partition pin within 5% of its view's limit, just outside the partition's
+nearest edge (10 pins, six tile inputs and four front-end outputs), and
+legalized the new cells with every other cell locked, which moved them by
+1.7 um at most. Its routing failed: in a fresh session ``global_route
+-start_incremental`` and ``-end_incremental`` printed nothing, so the nets had
+no guides, and the detailed router's first pass stood at 342,841 markers at 70%
+after 25 minutes. The run was stopped and the stage taken out of the flow.
+The buffers belong in the tree stage instead, before global routing, where
+the flow's own routing takes them: the next run places the last buffer of
+each partition input that comes from far away, and the first buffer of each
+partition output, beside the pin.

@@ -31,10 +31,10 @@ written. Every check that has reported passes except electrical, among them slac
 clocks, ir (1.47% on VDD and 1.11% on VSS against 2%), lvs, routing,
 gatesim, bench, coverage and mutants. Electrical fails on five tile inputs over
 the views' 160 ps (worst 174.6 ps) and one front-end output at 10.28 fF
-against 10. Those nets cross `u_tile2`, where no row can take a buffer, so the
-routed ECO stage `5_4_eco_top` now puts a buffer beside every partition pin
-within 5% of its limit (10 pins on this database). Its run was still routing
-when this was written, so the design is not signed off. The flat timing passes
+against 10. Those nets cross `u_tile2`, where no row can take a buffer. A routed ECO
+that put a buffer beside each of the 10 pins within 5% of their limits failed
+in its routing (`runs/top-route-7.rst`), so the fix goes into the tree stage
+of the next run, and the design is not signed off. The flat timing passes
 in every mode and corner for the first time: setup +0.5 ps, hold +7.7 ps in
 func and +8.6 ps in shift at FF, no cell over its slew or load limit, and every
 partition boundary within 30 ps (28.4 ps at the front end at SS).
@@ -140,9 +140,10 @@ Open items:
   `u_tile3/upd_length[9]` at 174.6 ps) and one front-end output at 10.28 fF
   against 10 (run top-route-7). Repair margins of 10% (top-route-6) and 30%
   (top-route-7) at the tree stage did not bound the nets that cross
-  `u_tile2`, so the routed ECO stage `5_4_eco_top` buffers each partition pin
-  within 5% of its limit. Its first run had not finished when this was
-  written.
+  `u_tile2`, and a routed ECO that buffered the 10 pins within 5% of their
+  limits failed in its incremental routing. The next run must place the last
+  buffer of each far-driven partition input, and the first buffer of each
+  partition output, beside the pin at the tree stage.
 - Top detailed routing takes 1.5 to 1.8 hours at 12 threads (five to seven
   passes, about 5,500 markers in the first), most of them M2 and M3 spacing in
   the top logic.
