@@ -79,3 +79,6 @@ b0-frontend-1,aca_frontend-b0,final,0.0,0.0,5.1,0,0,,
 b0-top-1,aca_top-b0,place,16.6,0.0,9.0,,,,
 b0-top-1,aca_top-b0,cts,10.1,0.0,11.8,,,,
 b0-top-1,aca_top-b0,grt,4.7,0.0,12.0,0,,41128,
+top-route-7,aca_top,route,10.5,0.0,8.9,0,0,,
+top-route-7,aca_top,final,10.5,0.0,8.9,0,0,,
+top-route-7,aca_top,signoff,10.5,0.0,8.9,0,0,2735,

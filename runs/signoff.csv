@@ -32,16 +32,16 @@ aca_tile,wire_length_um,118341
 aca_top,bench_descriptors_per_cycle,1
 aca_top,bench_return_latency_cycles,11
 aca_top,bench_sweep_cycles,4743
-aca_top,cell_area_um2,2588.53
+aca_top,cell_area_um2,2734.9
 aca_top,core_area_um2,66612.9
 aca_top,die_area_um2,68216
 aca_top,excepted_endpoints,424
 aca_top,exceptions,18
-aca_top,hold_slack_ns,0.009009
+aca_top,hold_slack_ns,0.008875
 aca_top,max_delays_ns,10.8
 aca_top,period_ns,0.8
-aca_top,power_mw,375.352
-aca_top,setup_slack_ns,0.009536
+aca_top,power_mw,376.827
+aca_top,setup_slack_ns,0.01048
 aca_top,synth_cells,12306
 aca_top,timed_endpoints,16492
-aca_top,wire_length_um,157922
+aca_top,wire_length_um,158013

@@ -119,3 +119,25 @@ The buffers belong in the tree stage instead, before global routing, where
 the flow's own routing takes them: the next run places the last buffer of
 each partition input that comes from far away, and the first buffer of each
 partition output, beside the pin.
+
+Sign-off
+--------
+
+``signoff run signoff/aca_top.toml -j 8 --record`` on this run's final
+database, with the pending list of commit 5e3b31b:
+
+.. code-block:: text
+
+   FAIL  electrical   3 of 13 items passed, 87 s
+           fail capacitance/func/FF: 1 pins over; worst u_frontend/upd_length[11] 10.28 fF (at most 10)
+           fail slew/func/SS: 5 pins over; worst u_tile3/upd_length[9] 0.1746 ns (at most 0.16), u_tile3/upd_length[10] 0.174 ns (at most 0.16)
+   PASS  slack        36 of 36 items passed, 88 s
+   PASS  clocks       16 of 16 items passed, 296 s
+   PASS  ir           2 of 2 items passed, 743 s
+   PASS  lvs          7 of 7 items passed, 998 s
+   PASS  drc          3 of 3 items passed, 3124 s
+   SIGNOFF FAIL aca_top (not signed off): 28 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+The ir items, open as ``tool:`` rows since top-route-4, pass on the denser M7
+(1.47% and 1.11%), and their rows are removed. The run took 55 minutes beside
+the B0 top's routing, 3,124 s of it in drc.

@@ -25,10 +25,10 @@ and frontend-route-2). Their timing views were written again from the same
 final databases, now with a 160 ps transition limit on every input, a 10 fF
 load limit on every output and the mean clock arrival at their registers.
 
-The top level's last `signoff run` is on run top-route-7 (scripts at commit
-af0d322, `runs/top-route-7.rst`), with drc still running when this was
-written. Every check that has reported passes except electrical, among them slack,
-clocks, ir (1.47% on VDD and 1.11% on VSS against 2%), lvs, routing,
+The top level's last whole `signoff run` is on run top-route-7 (scripts at
+commit af0d322, `runs/top-route-7.rst`, figures in `runs/signoff.csv`). It
+gives `SIGNOFF FAIL` on electrical alone: 28 checks pass, among them slack,
+clocks, ir (1.47% on VDD and 1.11% on VSS against 2%), drc, lvs, routing,
 gatesim, bench, coverage and mutants. Electrical fails on five tile inputs over
 the views' 160 ps (worst 174.6 ps) and one front-end output at 10.28 fF
 against 10. Those nets cross `u_tile2`, where no row can take a buffer. A routed ECO
@@ -93,14 +93,14 @@ clock-pin slew is judged by the sign-off's own clock check alone.
 | Utilization of the final partitions | | tile 55.6%, front end 61.2% of the core, cells and SRAMs without fill | tile-route-3, frontend-route-2 | reported |
 | Static IR drop, partition share | 1% | passes in both partitions' runs | tile-route-3, frontend-route-2 | met (estimate: SRAM power as stated) |
 | Static IR drop, top share | 2% | 1.47% VDD, 1.11% VSS | top-route-7 | met (estimate: SRAM power as stated) |
-| DRC and LVS | no marker beyond a stock block's | pass at the tile and front end; the top's LVS passes, its DRC is in the run above | tile-route-3, frontend-route-2, top-route-7 | met at the partitions |
+| DRC and LVS | no marker beyond a stock block's | pass at every level | tile-route-3, frontend-route-2, top-route-7 | met |
 | Partition utilization at RTL freeze | 51% | tile 51.2%, front end 51.0% | synthesis of the frozen RTL | met |
 | Top channels | 10 um at most | 9.72 um and 8.1 um | floorplan check | met |
 | Cells | about 117,000 planned | 83,039 (4 x 14,502 + 12,720 + 12,311) synthesized | synthesis of the frozen RTL | below plan; see below |
 | Coverage | 90% of lines and branches | 100% of 758 lines, 98.8% of 321 branches | `make function` at commit f1e0fd5 | met |
 | Mutants, top-level draw | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | `make function` at commit f1e0fd5 | met, two survivors listed below |
 | Mutants, tile draw | 26 of 30, 14 of 20 in control | 30 of 30, 16 of 20 | tile-route-3 | met |
-| Sign-off | `SIGNOFF PASS` at every level | tile and front end pass; the top fails on electrical at 6 partition pins | tile-route-3, frontend-route-2, top-route-7 | open at the top |
+| Sign-off | `SIGNOFF PASS` at every level | tile and front end pass; the top fails on electrical alone (6 partition pins), 28 checks pass | tile-route-3, frontend-route-2, top-route-7 | open at the top |
 | Four-state reset check | no control output unknown after reset | none at any level; self-test fails as it should | `make four-state` at commit dbc241a | met |
 | Scan shift simulation | every chain flushes | tile 4 chains (574, 574, 574, 572), front end 4 chains (546, 546, 546, 545), top 5 chains (3,753, 3,753, 3,753, 3,742, 82 with the partitions' flops); self-test catches all three broken copies | `make scan-shift` on the final netlists of top-route-4 | met (not yet run on top-route-7) |
 | Flat timing across the levels | setup at SS, hold at SS and FF, both modes, slew and load, boundaries within 30 ps | all four sessions pass; the slew and load check failed top-route-4 with 103 cells | `make flat-timing` on the final netlists of top-route-7 | met |
