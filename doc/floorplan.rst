@@ -362,6 +362,13 @@ left the row buses unbuffered over up to 240 um, and the flat timing found 103
 cells inside the partitions over the kit's slew limit, up to 623 ps (run
 top-route-4), which the top's sign-off, reading the views, does not see.
 
+A net that crosses a partition has no row under it, so the repair's last
+buffer before a far tile can stand 96 um from the tile's pin, and the routed
+wire then drove five tile inputs to 175 ps (run top-route-7). The tree stage
+therefore puts a BUFx4 just outside the partition, beside each pin whose net
+reaches more than 20 um from it, before it repairs slew and load with margins
+of 30% and 40%. On top-route-7's placement that took 705 buffers.
+
 .. list-table:: Partition port budgets (func)
    :header-rows: 1
 

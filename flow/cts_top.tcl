@@ -271,6 +271,84 @@ close $channel
 puts "cts: partition clocks\n[join $lines "\n"]"
 report_corners 4_cts_tree
 
+# Put a buffer beside each partition pin whose net reaches more than 20 um from it
+# A net that runs over a partition has no row under it, so the repair's last buffer stood up to 96 um from
+# a tile's input and drove it over the views' 160 ps (top-route-7). Each buffer stands just outside the
+# partition's nearest edge, and takes only that input, or all of that output's loads.
+proc pin_centre {object} {
+  set box [$object getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+set pin_master [$db findMaster BUFx4_ASAP7_75t_L]
+set reach [ord::microns_to_dbu 20]
+set step [ord::microns_to_dbu 1.5]
+set pin_buffers 0
+dict for {name master} $partitions {
+  set instance [$block findInst $name]
+  set outline [$instance getBBox]
+  foreach iterm [$instance getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set pin [pin_centre $iterm]
+    set input [$iterm isInputSignal]
+    set ends {}
+    foreach other [$net getITerms] {
+      if {$other ne $iterm && ($input ? [$other isOutputSignal] : [$other isInputSignal])} {
+        lappend ends $other
+      }
+    }
+    foreach port [$net getBTerms] {
+      if {[$port getIoType] eq ($input ? "INPUT" : "OUTPUT")} {
+        lappend ends $port
+      }
+    }
+    set far 0
+    foreach other $ends {
+      if {[distance $pin [pin_centre $other]] > $reach} {
+        set far 1
+      }
+    }
+    if {!$far} continue
+    lassign $pin x y
+    set sides [list [list [expr {$x - [$outline xMin]}] west] [list [expr {[$outline xMax] - $x}] east] \
+      [list [expr {$y - [$outline yMin]}] south] [list [expr {[$outline yMax] - $y}] north]]
+    switch [lindex [lsort -integer -index 0 $sides] 0 1] {
+      west {set x [expr {[$outline xMin] - $step}]}
+      east {set x [expr {[$outline xMax] + $step}]}
+      south {set y [expr {[$outline yMin] - $step}]}
+      north {set y [expr {[$outline yMax] + $step}]}
+    }
+    set buffer [odb::dbInst_create $block $pin_master pin_buffer_$pin_buffers]
+    set new_net [odb::dbNet_create $block pin_net_$pin_buffers]
+    incr pin_buffers
+    if {$input} {
+      $iterm disconnect
+      $iterm connect $new_net
+    } else {
+      foreach other [$net getITerms] {
+        if {$other ne $iterm} {
+          $other disconnect
+          $other connect $new_net
+        }
+      }
+      foreach port [$net getBTerms] {
+        $port connect $new_net
+      }
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $new_net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+  }
+}
+puts "cts: $pin_buffers buffers beside partition pins"
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
 # Repair slew and load with a margin, which the partitions' pins need most
 # A partition's output may carry the 10 fF that it was signed off with, and the first buffer of a long net
 # can't always stand next to the pin. The margins leave room for the routed wire, which the placement

@@ -11,7 +11,7 @@ with 35 SRAM macros.
 
 ![Routed top level](runs/aca_top.png)
 
-The picture shows the top level's own wiring after routing (run top-route-2):
+The picture shows the top level's own wiring after routing (run top-route-7):
 the front end and `u_tile0` in the north row, the top's logic at the west end
 of the south row with `u_tile1` to `u_tile3` east of it, the row buses in the
 central channel and in the channels between the tiles; the north-east quarter
@@ -33,8 +33,13 @@ gatesim, bench, coverage and mutants. Electrical fails on five tile inputs over
 the views' 160 ps (worst 174.6 ps) and one front-end output at 10.28 fF
 against 10. Those nets cross `u_tile2`, where no row can take a buffer. A routed ECO
 that put a buffer beside each of the 10 pins within 5% of their limits failed
-in its routing (`runs/top-route-7.rst`), so the fix goes into the tree stage
-of the next run, and the design is not signed off. The flat timing passes
+in its routing (`runs/top-route-7.rst`), and the design is not signed off.
+The tree stage at this commit therefore puts a buffer beside every partition
+pin whose net reaches more than 20 um from it (705 pins). It was run through
+global routing on a scratch copy of top-route-7's placement (setup +7.2 ps,
+hold +12.0 ps, no overflow, no pin within 5% of its limit on the global
+routes), but not yet routed in detail, so the top's committed scripts no
+longer rebuild top-route-7's database exactly. The flat timing passes
 in every mode and corner for the first time: setup +0.5 ps, hold +7.7 ps in
 func and +8.6 ps in shift at FF, no cell over its slew or load limit, and every
 partition boundary within 30 ps (28.4 ps at the front end at SS).
@@ -141,9 +146,9 @@ Open items:
   against 10 (run top-route-7). Repair margins of 10% (top-route-6) and 30%
   (top-route-7) at the tree stage did not bound the nets that cross
   `u_tile2`, and a routed ECO that buffered the 10 pins within 5% of their
-  limits failed in its incremental routing. The next run must place the last
-  buffer of each far-driven partition input, and the first buffer of each
-  partition output, beside the pin at the tree stage.
+  limits failed in its incremental routing. The tree stage now buffers every
+  far-reaching partition pin beside the pin; the run that routes it (the next
+  top run) has not been made.
 - Top detailed routing takes 1.5 to 1.8 hours at 12 threads (five to seven
   passes, about 5,500 markers in the first), most of them M2 and M3 spacing in
   the top logic.
