@@ -71,10 +71,19 @@ to a copy of the committed tree in `build/b0/` (`eco/b0.mk`). B0's bench passes
 30 mutants killed (20 of 20 in control logic); it now also covers a weight
 write that waits for word 255 of a sweep, an APB reset on the edges around a
 held write's turn in all four rows, and a model trace whose sweep runs through
-word 255. The B0 tile (b0-tile-1) and front end (b0-frontend-1) are routed in
-A0's outlines, and their sign-off runs with `--record` were under way when this
-was written. The B0 top (b0-top-1) was in detailed routing. B0 is not signed
-off.
+word 255 (those figures are from a run at commit 96f5923; the B0 sign-off runs
+below used the bench of commit af0d322). Every B0 level is now routed to GDS in
+A0's outline and pins: the tile (b0-tile-1, setup +4.3 ps, hold +7.6 ps), the
+front end (b0-frontend-1, +0.0 ps after the swap ECO, +5.1 ps) and the top
+(b0-top-1, +1.1 ps, +7.9 ps). The B0 top's sign-off run fails on slack by
+1.1 ps (one endpoint, from `m_axis_tready` to the export's skid register) and
+on electrical (51 pins at SS, on three high-fanout nets of B0's top logic and
+at eight of `u_tile3`'s inputs), and the B0 flat timing fails at SS (setup
+-1.1 ps, boundary spread up to 92 ps, counted from a weight register's clock
+gate, and 43 cells over their limits). The B0 top was built before the tree
+stage's pin buffers. The B0 tile's and front end's sign-off runs with
+`--record` had not finished when this was written, and `make b0-handoff` was
+not run. B0 is not signed off (`runs/b0-top-1.rst`).
 
 Continuous integration (`bash .ci/run`) last passed in a fresh clone at
 commit aeb05ad (19 minutes). The SDCs set no slew limit on clock paths, so the
@@ -107,7 +116,7 @@ clock-pin slew is judged by the sign-off's own clock check alone.
 | Mutants, tile draw | 26 of 30, 14 of 20 in control | 30 of 30, 16 of 20 | tile-route-3 | met |
 | Sign-off | `SIGNOFF PASS` at every level | tile and front end pass; the top fails on electrical alone (6 partition pins), 28 checks pass | tile-route-3, frontend-route-2, top-route-7 | open at the top |
 | Four-state reset check | no control output unknown after reset | none at any level; self-test fails as it should | `make four-state` at commit dbc241a | met |
-| Scan shift simulation | every chain flushes | tile 4 chains (574, 574, 574, 572), front end 4 chains (546, 546, 546, 545), top 5 chains (3,753, 3,753, 3,753, 3,742, 82 with the partitions' flops); self-test catches all three broken copies | `make scan-shift` on the final netlists of top-route-4 | met (not yet run on top-route-7) |
+| Scan shift simulation | every chain flushes | tile 4 chains (574, 574, 574, 572), front end 4 chains (546, 546, 546, 545), top 5 chains (3,753, 3,753, 3,753, 3,742, 82 with the partitions' flops); self-test catches all three broken copies | `make scan-shift` on the final netlists of top-route-7 | met |
 | Flat timing across the levels | setup at SS, hold at SS and FF, both modes, slew and load, boundaries within 30 ps | all four sessions pass; the slew and load check failed top-route-4 with 103 cells | `make flat-timing` on the final netlists of top-route-7 | met |
 | B0 utilization of A0's outline | 55% (the check allows 0.5 points) | tile 53.8%, front end 55.3% (synthesis) | `make b0-utilization-*` | met at the front end; open at the tile, whose B0 logic fills 1.2 points less, and no logic is added to reach a size |
 
@@ -152,8 +161,10 @@ Open items:
 - Top detailed routing takes 1.5 to 1.8 hours at 12 threads (five to seven
   passes, about 5,500 markers in the first), most of them M2 and M3 spacing in
   the top logic.
-- The scan shift simulation and `make handoff` have not yet been run on
-  top-route-7's netlist.
+- `make handoff` collected A0's views with top-route-7's top, whose views and
+  copies were made by hand with the same commands, because the committed tree
+  stage would have rebuilt the top. B0's hand-off (`make b0-handoff`) was not
+  run.
 - The random word of each row is built so that each of its bits depends only
   on the 17 bits of the hashed input at and below it. For one flow, whose input
   changes by its sequence number, the high bits therefore change slowly
@@ -164,8 +175,10 @@ Open items:
   by reading the design while revision B0 was specified. A0 is frozen, and B0
   must give A0's counts at weight 128, so both keep it; B0's own rounding bits
   avoid it.
-- Revision B0: the B0 tile and front end are routed, the top is being routed,
-  and no B0 level has a whole sign-off figure yet. The B0 tile's logic fills
+- Revision B0: every level is routed, and the B0 top's sign-off run fails on
+  slack (-1.1 ps) and electrical, see Status. B0 must be rebuilt on the tree
+  stage with pin buffers, and its top logic's high-fanout nets need the
+  repair to hold a margin after routing. The B0 tile's logic fills
   53.8% of A0's core against the 55% that the plan gives for the drop (the
   check allows 0.5 points); no logic is added to reach a size. In the B0
   bench's case of a weight write made while the front end holds word 255 of
