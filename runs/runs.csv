@@ -82,3 +82,5 @@ b0-top-1,aca_top-b0,grt,4.7,0.0,12.0,0,,41128,
 top-route-7,aca_top,route,10.5,0.0,8.9,0,0,,
 top-route-7,aca_top,final,10.5,0.0,8.9,0,0,,
 top-route-7,aca_top,signoff,10.5,0.0,8.9,0,0,2735,
+b0-top-1,aca_top-b0,route,1.1,0.0,7.9,0,0,,
+b0-top-1,aca_top-b0,final,1.1,0.0,7.9,0,0,,
