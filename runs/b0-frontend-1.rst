@@ -43,3 +43,14 @@ SLVT twin left, and stopped with setup at +0.0 ps, short of its 2 ps margin.
 A0's front end ended at +0.1 ps the same way. The views were then written
 again with the pin limits and the mean clock arrival of commit d2756b5
 (``make b0-abstract-aca_frontend``): 167.2 ps at SS.
+
+Sign-off
+--------
+
+``signoff run signoff/b0/aca_frontend.toml -j 4 --record`` on this database,
+from the B0 tree of commit af0d322, gave ``SIGNOFF PASS aca_frontend-b0: 29
+passed``, among them frozen (outline, pins and pin order equal to A0's final
+front end), slack (36 of 36), electrical, drc, lvs, ir, bench and mutants (one
+survivor in the SRAM model's unused read bits). An earlier run at lower
+priority was stopped by its two-hour time-out before it reported, and was
+run again.

@@ -62,3 +62,11 @@ The run was made without ``--record``, so it wrote no figures to
 ``runs/signoff.csv``. It must be made once more with ``--record`` and the
 rows committed. The utilization script gives 53.81% of A0's core, within the
 55% target.
+
+Sign-off with record
+--------------------
+
+``signoff run signoff/b0/aca_tile.toml -j 4 --record`` on the same database,
+from the B0 tree of commit af0d322 (views written again with the pin limits),
+gave ``SIGNOFF PASS aca_tile-b0: 29 passed``, and its figures are in
+``runs/signoff.csv``.

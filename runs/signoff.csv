@@ -14,6 +14,21 @@ aca_frontend,setup_slack_ns,0.000277
 aca_frontend,synth_cells,12717
 aca_frontend,timed_endpoints,10024
 aca_frontend,wire_length_um,92738.3
+aca_frontend-b0,bench_descriptors_per_cycle,1
+aca_frontend-b0,bench_return_latency_cycles,11
+aca_frontend-b0,bench_sweep_cycles,4631
+aca_frontend-b0,cell_area_um2,2506.32
+aca_frontend-b0,core_area_um2,4870.42
+aca_frontend-b0,die_area_um2,5029.58
+aca_frontend-b0,excepted_endpoints,0
+aca_frontend-b0,exceptions,4
+aca_frontend-b0,hold_slack_ns,0.007502
+aca_frontend-b0,period_ns,0.8
+aca_frontend-b0,power_mw,36.9534
+aca_frontend-b0,setup_slack_ns,0.000318
+aca_frontend-b0,synth_cells,14004
+aca_frontend-b0,timed_endpoints,11540
+aca_frontend-b0,wire_length_um,108719
 aca_tile,bench_descriptors_per_cycle,1
 aca_tile,bench_return_latency_cycles,11
 aca_tile,bench_sweep_cycles,4743
@@ -29,6 +44,21 @@ aca_tile,setup_slack_ns,0.001565
 aca_tile,synth_cells,14494
 aca_tile,timed_endpoints,10584
 aca_tile,wire_length_um,118341
+aca_tile-b0,bench_descriptors_per_cycle,1
+aca_tile-b0,bench_return_latency_cycles,11
+aca_tile-b0,bench_sweep_cycles,4631
+aca_tile-b0,cell_area_um2,2451.13
+aca_tile-b0,core_area_um2,8036.96
+aca_tile-b0,die_area_um2,8232.1
+aca_tile-b0,excepted_endpoints,0
+aca_tile-b0,exceptions,4
+aca_tile-b0,hold_slack_ns,0.007441
+aca_tile-b0,period_ns,0.8
+aca_tile-b0,power_mw,83.4967
+aca_tile-b0,setup_slack_ns,0.004217
+aca_tile-b0,synth_cells,15797
+aca_tile-b0,timed_endpoints,11956
+aca_tile-b0,wire_length_um,126194
 aca_top,bench_descriptors_per_cycle,1
 aca_top,bench_return_latency_cycles,11
 aca_top,bench_sweep_cycles,4743
@@ -45,3 +75,18 @@ aca_top,setup_slack_ns,0.01048
 aca_top,synth_cells,12306
 aca_top,timed_endpoints,16492
 aca_top,wire_length_um,158013
+aca_top-b0,bench_descriptors_per_cycle,1
+aca_top-b0,bench_return_latency_cycles,11
+aca_top-b0,bench_sweep_cycles,4631
+aca_top-b0,cell_area_um2,3047.44
+aca_top-b0,core_area_um2,66612.9
+aca_top-b0,die_area_um2,68216
+aca_top-b0,excepted_endpoints,424
+aca_top-b0,exceptions,16
+aca_top-b0,hold_slack_ns,0.007878
+aca_top-b0,max_delays_ns,10.8
+aca_top-b0,period_ns,0.8
+aca_top-b0,setup_slack_ns,-0.001079
+aca_top-b0,synth_cells,13568
+aca_top-b0,timed_endpoints,17588
+aca_top-b0,wire_length_um,183271

@@ -81,9 +81,10 @@ on electrical (51 pins at SS, on three high-fanout nets of B0's top logic and
 at eight of `u_tile3`'s inputs), and the B0 flat timing fails at SS (setup
 -1.1 ps, boundary spread up to 92 ps, counted from a weight register's clock
 gate, and 43 cells over their limits). The B0 top was built before the tree
-stage's pin buffers. The B0 tile's and front end's sign-off runs with
-`--record` had not finished when this was written, and `make b0-handoff` was
-not run. B0 is not signed off (`runs/b0-top-1.rst`).
+stage's pin buffers. The B0 tile and the B0 front end are signed off: their sign-off runs with
+`--record` give `SIGNOFF PASS` (29 checks each, the frozen outline, pins and
+pin order among them). `make b0-handoff` was not run, and the B0 top is not
+signed off (`runs/b0-top-1.rst`).
 
 Continuous integration (`bash .ci/run`) last passed in a fresh clone at
 commit aeb05ad (19 minutes). The SDCs set no slew limit on clock paths, so the
@@ -114,7 +115,7 @@ clock-pin slew is judged by the sign-off's own clock check alone.
 | Coverage | 90% of lines and branches | 100% of 758 lines, 98.8% of 321 branches | `make function` at commit f1e0fd5 | met |
 | Mutants, top-level draw | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | `make function` at commit f1e0fd5 | met, two survivors listed below |
 | Mutants, tile draw | 26 of 30, 14 of 20 in control | 30 of 30, 16 of 20 | tile-route-3 | met |
-| Sign-off | `SIGNOFF PASS` at every level | tile and front end pass; the top fails on electrical alone (6 partition pins), 28 checks pass | tile-route-3, frontend-route-2, top-route-7 | open at the top |
+| Sign-off | `SIGNOFF PASS` at every level | A0: tile and front end pass; the top fails on electrical alone (6 partition pins), 28 checks pass. B0: tile and front end pass; the top fails on slack (-1.1 ps) and electrical | tile-route-3, frontend-route-2, top-route-7; b0-tile-1, b0-frontend-1, b0-top-1 | open at both tops |
 | Four-state reset check | no control output unknown after reset | none at any level; self-test fails as it should | `make four-state` at commit dbc241a | met |
 | Scan shift simulation | every chain flushes | tile 4 chains (574, 574, 574, 572), front end 4 chains (546, 546, 546, 545), top 5 chains (3,753, 3,753, 3,753, 3,742, 82 with the partitions' flops); self-test catches all three broken copies | `make scan-shift` on the final netlists of top-route-7 | met |
 | Flat timing across the levels | setup at SS, hold at SS and FF, both modes, slew and load, boundaries within 30 ps | all four sessions pass; the slew and load check failed top-route-4 with 103 cells | `make flat-timing` on the final netlists of top-route-7 | met |
