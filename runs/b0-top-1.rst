@@ -52,3 +52,31 @@ eight of ``u_tile3``'s inputs. The top's misses lie on three high-fanout nets
 of the B0 top logic (``net2415``, for example, a BUFx10 driving 56 loads on
 34 fF of routed wire), which the repair at the tree stage had left under its
 30% margin on the placement estimate.
+
+Sign-off
+--------
+
+``signoff run signoff/b0/aca_top.toml -j 6 --record`` on this database, from
+the B0 tree of commit af0d322:
+
+.. code-block:: text
+
+   OPEN  electrical   7 of 13 items passed, 126 s
+           fail slew/func/SS: 51 pins over; worst place2412/A 0.3833 ns (at most 0.32), _16554_/A 0.38 ns (at most 0.32)
+   FAIL  slack        35 of 36 items passed, 128 s
+           fail setup/func/SS: -0.001079 ns (at least 0), m_axis_tready to u_export.skid_data[37]$_DFFE_PP_/D; 1 of 8643 endpoints miss
+   ERROR power        0 of 1 items passed, 2612 s
+           error run: macro.report: there is no file build/b0/signoff/aca_tile/report.json
+   SIGNOFF FAIL aca_top-b0 (not signed off): 25 passed; failed: power, ir, slack, levels; open: electrical
+
+Power, ir and levels read the partitions' own sign-off reports, which were
+still being written. With them in place, ``--only power,ir,levels`` passed
+power (4 of 4). Drc, lvs, frozen (outline, pins and pin order equal to A0's
+final top), clocks, bench, gatesim and mutants passed in the whole run.
+
+The B0 flat timing (``scripts/flat_timing.tcl`` run in the B0 tree) fails at
+SS: setup -1.1 ps on an APB-to-core crossing into ``cfg_addr[7]``, 43 cells
+over their limits, and a boundary spread up to 92.1 ps at the front end,
+whose earliest entry is the clock pin of a weight register's clock gate
+(``u_core_registers.g_weight[7].u_weight_gate.u_icg``). At FF hold is
++7.5 ps.

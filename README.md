@@ -87,7 +87,8 @@ pin order among them). `make b0-handoff` was not run, and the B0 top is not
 signed off (`runs/b0-top-1.rst`).
 
 Continuous integration (`bash .ci/run`) last passed in a fresh clone at
-commit aeb05ad (19 minutes). The SDCs set no slew limit on clock paths, so the
+commit f3be312, in 25 minutes beside three sign-off runs (19 minutes
+alone at aeb05ad). The SDCs set no slew limit on clock paths, so the
 clock-pin slew is judged by the sign-off's own clock check alone.
 
 | Target | Limit | Measured | Run | State |
