@@ -71,7 +71,8 @@ the B0 tree of commit af0d322:
 
 Power, ir and levels read the partitions' own sign-off reports, which were
 still being written. With them in place, ``--only power,ir,levels`` passed
-power (4 of 4). Drc, lvs, frozen (outline, pins and pin order equal to A0's
+all three (power 4 of 4, ir 2 of 2, levels 2 of 2), so slack and electrical
+are the B0 top's only misses. Drc, lvs, frozen (outline, pins and pin order equal to A0's
 final top), clocks, bench, gatesim and mutants passed in the whole run.
 
 The B0 flat timing (``scripts/flat_timing.tcl`` run in the B0 tree) fails at

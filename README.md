@@ -75,8 +75,8 @@ word 255 (those figures are from a run at commit 96f5923; the B0 sign-off runs
 below used the bench of commit af0d322). Every B0 level is now routed to GDS in
 A0's outline and pins: the tile (b0-tile-1, setup +4.3 ps, hold +7.6 ps), the
 front end (b0-frontend-1, +0.0 ps after the swap ECO, +5.1 ps) and the top
-(b0-top-1, +1.1 ps, +7.9 ps). The B0 top's sign-off run fails on slack by
-1.1 ps (one endpoint, from `m_axis_tready` to the export's skid register) and
+(b0-top-1, +1.1 ps, +7.9 ps). The B0 top's sign-off passes every check but
+two: it fails on slack by 1.1 ps (one endpoint, from `m_axis_tready` to the export's skid register) and
 on electrical (51 pins at SS, on three high-fanout nets of B0's top logic and
 at eight of `u_tile3`'s inputs), and the B0 flat timing fails at SS (setup
 -1.1 ps, boundary spread up to 92 ps, counted from a weight register's clock
