@@ -190,24 +190,32 @@ ci:
 	$(MAKE) --no-print-directory early-synth-aca_frontend early-synth-aca_top
 	@echo "ci: done"
 
-# Every level from a clean checkout to GDS, then its sign-off run and the own checks
-# The partitions go first, because the top is built on their final views. Every check runs, and any
-# failure fails the target at the end.
+# Every level of both revisions from a clean checkout to GDS, then the sign-off runs and the own checks
+# B0 follows only A0's floorplans, so each B0 level is built beside its A0 level. The tops start once the
+# partitions' final views exist, and the partitions' sign-off runs go beside the tops' back ends. Every check
+# runs, and any failure fails the target at the end.
+SIGNOFF_PARALLEL ?= 4
 own_checks := four-state scan-shift scan-shift-self-test flat-timing flat-timing-self-test vt-share-self-test ir-spread \
   ir-spread-self-test \
   $(foreach level,$(LEVELS),check-final-$(level))
-.PHONY: own-checks
+signoff_run_targets := $(foreach level,$(LEVELS),signoff-run-$(level))
+.PHONY: own-checks $(signoff_run_targets)
 
 signoff:
-	$(MAKE) --no-print-directory final-aca_tile final-aca_frontend abstract-aca_tile abstract-aca_frontend
-	$(MAKE) --no-print-directory final-aca_top
-	$(MAKE) --no-print-directory handoff
 	@status=0; \
-	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$$level || status=1; \
-	done; \
-	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	$(MAKE) --no-print-directory -k -j $(SIGNOFF_PARALLEL) final-aca_tile final-aca_frontend synth-aca_top b0-partitions \
+	  || status=1; \
+	$(MAKE) --no-print-directory -k abstract-aca_tile abstract-aca_frontend || status=1; \
+	$(MAKE) --no-print-directory -k -j $(SIGNOFF_PARALLEL) final-aca_top b0-top \
+	  $(foreach level,$(PARTITIONS),signoff-run-$(level) b0-signoff-run-$(level)) || status=1; \
+	$(MAKE) --no-print-directory -k -j $(SIGNOFF_PARALLEL) handoff b0-handoff signoff-run-aca_top b0-signoff-run-aca_top \
+	  || status=1; \
+	$(MAKE) --no-print-directory -k own-checks b0-own-checks || status=1; \
 	exit $$status
+
+# Sign-off run of one level on its final database, built before
+$(signoff_run_targets): signoff-run-%:
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$*
 
 own-checks: $(own_checks)
 

@@ -492,9 +492,17 @@ depend on them. ``THREADS`` sets the synthesis only.
 Revision B0 is built into ``build/b0`` from a copy of the committed tree, with
 the patches in ``eco/b0`` applied in name order. Uncommitted changes are not
 in it. Its floorplan stage first runs the level's own script and then takes
-the outline, the pins and the macro places from A0's final database and
-checks them against it. Build A0 to its final databases first, or give their
-paths in ``A0_ODB_aca_tile``, ``A0_ODB_aca_frontend`` and ``A0_ODB_aca_top``.
+the outline, the pins and the macro places from A0's floorplan database and
+checks them against it. Build A0's floorplans first, or give their paths in
+``A0_ODB_aca_tile``, ``A0_ODB_aca_frontend`` and ``A0_ODB_aca_top``. The
+sign-off run of a B0 level compares its pins and outline with A0's final
+database, which must exist by then.
+
+``make signoff`` builds both revisions. A0's and B0's partitions are built
+side by side, then both tops beside the partitions' sign-off runs, then the
+hand-off views and the tops' sign-off runs, and last the own checks of both
+revisions. ``SIGNOFF_PARALLEL`` (4) sets how many of those jobs run at once,
+and ``SIGNOFF_JOBS`` (4) the jobs inside each sign-off run.
 
 .. list-table:: Revision B0
    :header-rows: 1

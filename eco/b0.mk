@@ -12,10 +12,12 @@ b0_design_aca_frontend := designs/aca_frontend.json
 b0_design_aca_top := design.json
 b0_designs := $(foreach level,$(b0_levels),$(b0_dir)/designs/$(level).json)
 
-# A0's final databases, which the B0 floorplans follow
-A0_ODB_aca_tile ?= $(CURDIR)/$(BUILD)/aca_tile/6_final.odb
-A0_ODB_aca_frontend ?= $(CURDIR)/$(BUILD)/aca_frontend/6_final.odb
-A0_ODB_aca_top ?= $(CURDIR)/$(BUILD)/aca_top/6_final.odb
+# A0's floorplans, which the B0 floorplans follow
+# Outline, pins, macro places, rows and taps are set there and never change later in A0's flow, so B0's levels
+# can be built beside A0's. The sign-off's frozen table still compares B0 with A0's final databases.
+A0_ODB_aca_tile ?= $(CURDIR)/$(BUILD)/aca_tile/2_1_floorplan.odb
+A0_ODB_aca_frontend ?= $(CURDIR)/$(BUILD)/aca_frontend/2_1_floorplan.odb
+A0_ODB_aca_top ?= $(CURDIR)/$(BUILD)/aca_top/2_1_floorplan.odb
 
 # Utilization of each partition's synthesized cells and SRAMs in A0's core
 B0_UTILIZATION_PCT := 55.0
@@ -108,6 +110,25 @@ b0_signoff_targets := $(foreach level,$(b0_levels),b0-signoff-$(level))
 
 $(b0_signoff_targets): b0-signoff-%: b0-src
 	@$(b0_make) final-$* abstract-$*
+	@status=0; \
+	signoff run signoff/b0/$*.toml -j $(SIGNOFF_JOBS) --out $(b0_dir)/signoff/$* || status=1; \
+	$(if $(filter $*,$(b0_partitions)),$(call b0_utilization,$*) || status=1;) \
+	exit $$status
+
+# B0's partitions to their final views, after A0's partition floorplans
+b0-partitions: floorplan-aca_tile floorplan-aca_frontend b0-src
+	@$(b0_make) final-aca_tile final-aca_frontend
+	@$(b0_make) abstract-aca_tile abstract-aca_frontend
+
+# B0's top to GDS, after A0's top floorplan and B0's partition views
+b0-top: floorplan-aca_top b0-src
+	@$(b0_make) final-aca_top
+
+# Sign-off run of one level on its final database, built before, with the utilization check of a partition
+b0_signoff_run_targets := $(foreach level,$(b0_levels),b0-signoff-run-$(level))
+.PHONY: b0-partitions b0-top $(b0_signoff_run_targets)
+
+$(b0_signoff_run_targets): b0-signoff-run-%:
 	@status=0; \
 	signoff run signoff/b0/$*.toml -j $(SIGNOFF_JOBS) --out $(b0_dir)/signoff/$* || status=1; \
 	$(if $(filter $*,$(b0_partitions)),$(call b0_utilization,$*) || status=1;) \

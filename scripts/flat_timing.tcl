@@ -344,8 +344,13 @@ proc clock_arrival_ps {clock_pin} {
   return {}
 }
 
+# Leave clock gates out, since their enables are timed by the gating check against the gate's own clock
+# An ICG's clock pin sits upstream of its registers (92 ps early at a B0 weight register's gate).
 proc register_clock_pin {pin} {
   set instance [$pin instance]
+  if {[get_pins -quiet [get_full_name $instance]/GCLK] ne ""} {
+    return ""
+  }
   foreach candidate {CLK clk wclk rclk} {
     set clock_pin [get_pins -quiet [get_full_name $instance]/$candidate]
     if {$clock_pin ne ""} {

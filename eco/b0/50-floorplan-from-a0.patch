@@ -1,4 +1,4 @@
-Floorplan of each level from A0's final database
+Floorplan of each level from A0's floorplan
 
 --- a/Makefile
 +++ b/Makefile
@@ -7,7 +7,7 @@ Floorplan of each level from A0's final database
  synth-$(1): $(BUILD)/$(1)/1_synth.v
  
 -# Floorplan: outline, pins, macros, taps
-+# Floorplan: outline, pins, macros, taps, then the outline, pins and macro places of A0's final database
++# Floorplan: outline, pins, macros, taps, then the outline, pins and macro places of A0's floorplan
 +# The level's own script saves 2_1_floorplan.odb, so its output is renamed before the comparison with A0,
 +# which alone writes the target.
  $(BUILD)/$(1)/2_1_floorplan.digest: FORCE | $(BUILD)/$(1)/1_synth.v $$(call block_views,$(1))

@@ -7,7 +7,7 @@ read_db $build_dir/2_1_floorplan_script.odb
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 
-# Read A0's final database into a database of its own
+# Read A0's floorplan into a database of its own
 if {![info exists ::env(ACA_A0_ODB)] || $::env(ACA_A0_ODB) eq ""} {
   error "from_a0: no A0 database given (ACA_A0_ODB)"
 }
