@@ -221,7 +221,9 @@ own-checks: $(own_checks)
 
 # Static drop of the top grid with each partition's current spread over its pin shapes, at the sign-off's power
 # The sign-off draws a partition's current at the centre of each of its pin straps (see signoff/pending)
-ir_spread = ODB=$(BUILD)/aca_top/6_final.odb POWER=$(BUILD)/signoff/aca_top/ir/VDD.tcl $(1) \
+# B0 keeps its sign-off runs outside its build folder, so it names their folder
+SIGNOFF_OUT ?= $(BUILD)/signoff
+ir_spread = ODB=$(BUILD)/aca_top/6_final.odb POWER=$(SIGNOFF_OUT)/aca_top/ir/VDD.tcl $(1) \
   $(OPENROAD) scripts/ir_spread.tcl
 .PHONY: ir-spread ir-spread-self-test ir-map
 
@@ -239,7 +241,7 @@ ir-spread-self-test:
 
 # Drop map of the top from the sign-off's current and voltage files
 ir-map:
-	python3 scripts/ir_map.py $(BUILD)/signoff/aca_top/ir --png $(BUILD)/ir_spread/ir_map.png
+	python3 scripts/ir_map.py $(SIGNOFF_OUT)/aca_top/ir --png $(BUILD)/ir_spread/ir_map.png
 
 # Hand-off views of a level: routed database and DEF, GDS, LEF, Liberty at each corner, netlist, parasitics and the
 # constraints of both modes. The kit's extraction rules hold one RC corner, so one SPEF serves every timing corner.

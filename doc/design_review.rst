@@ -161,7 +161,7 @@ Second review of the plan
        break, so they stay on the balanced tree.
      - top-level slack and clock checks at sign-off, both passed in run
        top-route-4 (port registers within 40 ps of the mean, setup +9.5 ps
-       at SS)
+       at SS) and in the signed-off run top-route-8 (10.3 ps, +15.1 ps)
    * - S5
      - The fullest cut of the central channel left out ``u_tile0``'s bus,
        which turned east through it to reach pins on the tile's south edge:
@@ -171,7 +171,8 @@ Second review of the plan
        connects inside the seam and the south-row tiles through the channels
        between them.
      - the floorplan check; top-level global route with no overflow in runs
-       top-route-1 to top-route-5, and the routed top of run top-route-4
+       top-route-1 to top-route-8, and the routed and signed-off top of run
+       top-route-8
 
 Findings during implementation
 ------------------------------

@@ -336,6 +336,16 @@ FF. The views' ``max_clock_tree_path`` is the latest register, 17 ps after
 the tile's mean, which had left every partition 11 to 16 ps ahead of the top's
 registers (run top-route-4).
 
+The balance is judged on placement parasitics. After routing, the branches
+moved by up to 12 ps against the top's registers (the B0 front end in run
+b0-top-2, where the estimate had 2.8 ps), and the flat timing's boundary
+spread then depends on how the front end's and the tiles' branches drift
+together, because the descriptor fields run from the front end straight to
+the tiles. In revision B0 the partitions' tree stage also moves any register
+that the tree builder leaves on a branch net down to the nearest leaf below
+it. One such register in the B0 front end sat 39 ps ahead of its neighbours
+(run b0-frontend-1).
+
 Partition budgets
 -----------------
 
@@ -367,7 +377,12 @@ buffer before a far tile can stand 96 um from the tile's pin, and the routed
 wire then drove five tile inputs to 175 ps (run top-route-7). The tree stage
 therefore puts a BUFx4 just outside the partition, beside each pin whose net
 reaches more than 20 um from it, before it repairs slew and load with margins
-of 30% and 40%. On top-route-7's placement that took 705 buffers.
+of 30% and 40%. On top-route-7's placement that took 705 buffers, and no
+partition pin of run top-route-8 is over its limit. Revision B0's top logic
+also has its fanout bounded at 20 before that repair, because its register
+decode and stream handshake nets, with up to 93 loads over 30 x 45 um, routed
+to 383 ps at the far loads while the placement estimate held them inside the
+margin (run b0-top-1).
 
 .. list-table:: Partition port budgets (func)
    :header-rows: 1

@@ -530,11 +530,13 @@ Open items
 The README lists the open items and the sign-off state of every level. These
 affect integration.
 
-* The top is not yet signed off. The partitions are, but the top's last full
-  sign-off run (top-route-2) failed, and its fixes are in later runs that have
-  not reached sign-off. Until the top passes, its port budgets and clock
-  arrival are not confirmed at the routed top.
-* The top's static IR drop is above its 2% share in that run. The README gives
-  the current figure.
+* Revision A0 is signed off at every level, but from runs made step by step.
+  One ``make signoff`` from an empty ``build/`` has not been run, so the
+  rebuild of each level is not yet shown to repeat the signed-off databases.
+* Revision B0's top fails the flat timing's boundary check: the spread of
+  clock arrivals at the registers around the front end reaches 48.2 ps, and
+  around the tiles 25.7 to 37.0 ps, against 30 ps. B0's flat timing still
+  meets setup (+4.0 ps at SS) and hold (+7.5 ps at FF) across every boundary.
+  The README gives the cause and state.
 * The SRAM views are typical only and their power is the specification's
   estimate, so every figure that involves an SRAM is an estimate.

@@ -83,7 +83,7 @@ b0-handoff: b0-src
 	@$(b0_make) handoff
 
 b0-own-checks: b0-src
-	@$(b0_make) -k own-checks
+	@$(b0_make) -k own-checks SIGNOFF_OUT=$(abspath $(b0_dir)/signoff)
 
 # Utilization of the synthesized partition in A0's core outline
 b0_utilization = mkdir -p $(b0_dir)/build/$(1)/logs && \
@@ -144,5 +144,5 @@ b0-signoff: b0-src
 	  signoff run signoff/b0/$$level.toml -j $(SIGNOFF_JOBS) --out $(b0_dir)/signoff/$$level || status=1; \
 	done; \
 	$(foreach level,$(b0_partitions),$(call b0_utilization,$(level)) || status=1;) \
-	$(b0_make) -k own-checks || status=1; \
+	$(b0_make) -k own-checks SIGNOFF_OUT=$(abspath $(b0_dir)/signoff) || status=1; \
 	exit $$status

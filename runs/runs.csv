@@ -84,3 +84,12 @@ top-route-7,aca_top,final,10.5,0.0,8.9,0,0,,
 top-route-7,aca_top,signoff,10.5,0.0,8.9,0,0,2735,
 b0-top-1,aca_top-b0,route,1.1,0.0,7.9,0,0,,
 b0-top-1,aca_top-b0,final,1.1,0.0,7.9,0,0,,
+top-route-8,aca_top,cts,12.6,0.0,11.7,,,40842,
+top-route-8,aca_top,grt,7.2,0.0,12.0,0,,40852,
+top-route-8,aca_top,route,-34.1,-330.6,9.2,0,0,,
+top-route-8,aca_top,final,14.9,0.0,9.2,0,0,,
+top-route-8,aca_top,signoff,15.1,0.0,9.2,0,0,2772,
+b0-top-2,aca_top-b0,cts,7.0,0.0,11.8,,,,
+b0-top-2,aca_top-b0,grt,5.1,0.0,12.0,0,,41209,
+b0-top-2,aca_top-b0,route,10.1,0.0,7.7,0,0,,
+b0-top-2,aca_top-b0,final,10.1,0.0,7.7,0,0,,

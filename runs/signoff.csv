@@ -62,31 +62,32 @@ aca_tile-b0,wire_length_um,126194
 aca_top,bench_descriptors_per_cycle,1
 aca_top,bench_return_latency_cycles,11
 aca_top,bench_sweep_cycles,4743
-aca_top,cell_area_um2,2734.9
+aca_top,cell_area_um2,2771.83
 aca_top,core_area_um2,66612.9
 aca_top,die_area_um2,68216
 aca_top,excepted_endpoints,424
 aca_top,exceptions,18
-aca_top,hold_slack_ns,0.008875
+aca_top,hold_slack_ns,0.009213
 aca_top,max_delays_ns,10.8
 aca_top,period_ns,0.8
-aca_top,power_mw,376.827
-aca_top,setup_slack_ns,0.01048
+aca_top,power_mw,377.043
+aca_top,setup_slack_ns,0.015094
 aca_top,synth_cells,12306
 aca_top,timed_endpoints,16492
-aca_top,wire_length_um,158013
+aca_top,wire_length_um,158376
 aca_top-b0,bench_descriptors_per_cycle,1
 aca_top-b0,bench_return_latency_cycles,11
 aca_top-b0,bench_sweep_cycles,4631
-aca_top-b0,cell_area_um2,3047.44
+aca_top-b0,cell_area_um2,3128.46
 aca_top-b0,core_area_um2,66612.9
 aca_top-b0,die_area_um2,68216
 aca_top-b0,excepted_endpoints,424
 aca_top-b0,exceptions,16
-aca_top-b0,hold_slack_ns,0.007878
+aca_top-b0,hold_slack_ns,0.007733
 aca_top-b0,max_delays_ns,10.8
 aca_top-b0,period_ns,0.8
-aca_top-b0,setup_slack_ns,-0.001079
+aca_top-b0,power_mw,376.153
+aca_top-b0,setup_slack_ns,0.010463
 aca_top-b0,synth_cells,13568
 aca_top-b0,timed_endpoints,17588
-aca_top-b0,wire_length_um,183271
+aca_top-b0,wire_length_um,189467
