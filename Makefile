@@ -232,12 +232,16 @@ ir-spread:
 	@$(call ir_spread,OUT=$(BUILD)/ir_spread/spread) > $(BUILD)/ir_spread/spread.log 2>&1; status=$$?; \
 	  grep '^ir_spread' $(BUILD)/ir_spread/spread.log; exit $$status
 
-# Ten times the sign-off's power must fail the check
+# Ten times the sign-off's power must fail the check on the drop itself
+# A failure for any other reason, such as a missing power table, fails the self-test.
 ir-spread-self-test:
 	@mkdir -p $(BUILD)/ir_spread
 	@if $(call ir_spread,OUT=$(BUILD)/ir_spread/scale10 SCALE=10) > $(BUILD)/ir_spread/scale10.log 2>&1; then \
 	  echo "ir-spread-self-test: FAIL, the check passed ten times the power"; exit 1; \
-	else echo "ir-spread-self-test: PASS, the check failed ten times the power"; fi
+	elif grep -q '^ir_spread: FAIL over the' $(BUILD)/ir_spread/scale10.log; then \
+	  echo "ir-spread-self-test: PASS, the check failed ten times the power on its limit"; \
+	else echo "ir-spread-self-test: FAIL, the check stopped for another reason"; \
+	  grep '^ir_spread: FAIL' $(BUILD)/ir_spread/scale10.log; exit 1; fi
 
 # Drop map of the top from the sign-off's current and voltage files
 ir-map:
@@ -264,9 +268,13 @@ $(foreach level,$(LEVELS),handoff-$(level)): handoff-%: final-% abstract-%
 vt-share-self-test: $(BUILD)/aca_tile/3_2_place.odb
 	@mkdir -p $(BUILD)/self_test
 	@ODB=$< OUT=$(BUILD)/self_test/aca_tile_slvt.odb $(OPENROAD) scripts/slvt_copy.tcl | grep '^slvt_copy'
-	@if ODB=$(BUILD)/self_test/aca_tile_slvt.odb $(OPENROAD) scripts/vt_share.tcl; then \
+	@if ODB=$(BUILD)/self_test/aca_tile_slvt.odb $(OPENROAD) scripts/vt_share.tcl > $(BUILD)/self_test/vt_share.log 2>&1; then \
 	  echo "vt-share-self-test: FAIL, the check passed an all-SLVT tile"; exit 1; \
-	else echo "vt-share-self-test: PASS, the check failed the all-SLVT tile"; fi
+	elif grep -q '^vt_share: FAIL, over' $(BUILD)/self_test/vt_share.log; then \
+	  grep '^vt_share' $(BUILD)/self_test/vt_share.log; \
+	  echo "vt-share-self-test: PASS, the check failed the all-SLVT tile on its limit"; \
+	else echo "vt-share-self-test: FAIL, the check stopped for another reason"; \
+	  tail -5 $(BUILD)/self_test/vt_share.log; exit 1; fi
 
 # Flat timing of the whole hierarchy on every level's final netlist and parasitics, a session for each mode and corner
 flat_checks := $(foreach mode,func shift,$(foreach corner,SS FF,flat-timing-$(mode)-$(corner)))
