@@ -199,3 +199,16 @@ before the full run.
 
 The run took 95 minutes beside top-route-8's sign-off and own checks, 5,712 s
 of it in drc. The figures are in ``runs/signoff.csv``.
+
+Own checks
+----------
+
+``make b0-own-checks`` on the B0 databases: the four-state check of B0's RTL
+and the scan shift of all 13 chains pass, and so do the self-tests of the
+flat timing, the scan shift and the SLVT share. The flat timing fails on the
+boundary spread, as above. The check of the floorplan and SLVT share passes
+on every final database. The IR spread check failed in that run because B0's
+sign-off folder was not passed to it, and its self-test passed on that
+missing power table; the self-test now passes only on a failure at the limit,
+and the check, run again with B0's folder, reads 0.41% on VDD and 0.37% on
+VSS against 2%.

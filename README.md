@@ -64,7 +64,11 @@ fails on the boundary spread (front end 48.2 ps, tiles up to 37.0 ps at SS,
 against 30 ps), although setup (+4.0 ps), hold (+7.5 ps), slew and load meet
 across the hierarchy, and the B0 tile's utilization (53.8%) is below its 55%
 target. The B0 hand-off views (`make b0-handoff`) were collected from these
-databases.
+databases. B0's other own checks pass: four-state, scan shift of 13 chains,
+IR spread (0.41% and 0.37%) and the self-tests.
+
+A `make signoff` from an empty `build/` of a fresh clone was started at
+commit 877be8f. Its result is not in yet.
 
 Continuous integration (`bash .ci/run`) last passed in a fresh clone at
 commit efd122d, in 31 minutes beside two top-level detailed routing runs (19 minutes
