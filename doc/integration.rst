@@ -465,9 +465,9 @@ Building the revisions
 ----------------------
 
 Revision A0 is built from the committed tree. ``make signoff`` takes every
-level to GDS, the partitions first, writes the hand-off views, runs the
-sign-off of each level and then every own check, and fails at the end if any
-of them failed. You can also run one stage of a level.
+level of both revisions to GDS, writes the hand-off views, runs the sign-off
+of each level and then every own check, and fails at the end if any of them
+failed. You can also run one stage of a level.
 
 .. list-table:: Revision A0
    :header-rows: 1
