@@ -65,7 +65,10 @@ against 30 ps), although setup (+4.0 ps), hold (+7.5 ps), slew and load meet
 across the hierarchy, and the B0 tile's utilization (53.8%) is below its 55%
 target. The B0 hand-off views (`make b0-handoff`) were collected from these
 databases. B0's other own checks pass: four-state, scan shift of 13 chains,
-IR spread (0.41% and 0.37%) and the self-tests.
+IR spread (0.41% and 0.37%) and the self-tests. Since commit 877be8f, B0's
+partitions' tree stage moves registers off the tree's branch nets, so the
+committed B0 scripts no longer rebuild b0-tile-1 and b0-frontend-1 (nor
+b0-top-2, which reads their views) exactly.
 
 A `make signoff` from an empty `build/` of a fresh clone was started at
 commit 877be8f. Its result is not in yet.
