@@ -93,3 +93,4 @@ b0-top-2,aca_top-b0,cts,7.0,0.0,11.8,,,,
 b0-top-2,aca_top-b0,grt,5.1,0.0,12.0,0,,41209,
 b0-top-2,aca_top-b0,route,10.1,0.0,7.7,0,0,,
 b0-top-2,aca_top-b0,final,10.1,0.0,7.7,0,0,,
+b0-top-2,aca_top-b0,signoff,10.5,0.0,7.7,0,0,3128,
