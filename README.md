@@ -31,9 +31,11 @@ hand-off views (`make handoff`) come from these databases.
 
 These A0 figures come from runs made step by step, each stage rebuilt only
 where its inputs changed. One `make signoff` from an empty `build/` has not
-been run yet, so the partitions' rebuild at the pinned thread counts is not
-yet shown to repeat their signed-off databases exactly, and release 1.0 is
-not made.
+completed yet, so release 1.0 is not made. In the one that is under way (see
+below), the A0 tile and front end rebuilt from synthesis to their final
+databases are identical to the signed-off ones: `6_final.odb`, `6_final.def`
+and `6_final.v` compare equal byte for byte, and the SPEF differs only in its
+date line.
 
 What closed the top in this round:
 
@@ -71,7 +73,8 @@ committed B0 scripts no longer rebuild b0-tile-1 and b0-frontend-1 (nor
 b0-top-2, which reads their views) exactly.
 
 A `make signoff` from an empty `build/` of a fresh clone was started at
-commit 877be8f. Its result is not in yet.
+commit 877be8f. Its A0 partitions are built and repeat tile-route-3 and
+frontend-route-2 exactly; the rest of its result is not in yet.
 
 Continuous integration (`bash .ci/run`) last passed in a fresh clone at
 commit efd122d, in 31 minutes beside two top-level detailed routing runs (19 minutes
