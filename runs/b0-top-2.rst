@@ -153,6 +153,44 @@ can change. On top-route-8 the same trim left every boundary within 30 ps but
 moved ``u_tile2`` and ``u_tile3`` 4 ps worse at SS. The script is not part of
 the flow.
 
+Nor does an earlier estimate see the drift. On this run's globally routed
+database, each branch's offset from the top's registers (tap arrival plus the
+view's mean, less the top's mean, in ps at SS and FF) reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Branch
+     - placement parasitics
+     - global-route parasitics
+     - routed (top's own timing)
+   * - ``u_frontend``
+     - +6.4 / -0.6
+     - -0.3 / -5.6
+     - +6.5 / -2.6
+   * - ``u_tile0``
+     - -1.8 / -2.7
+     - -10.2 / -9.7
+     - -1.2 / -5.2
+   * - ``u_tile1``
+     - -1.7 / -2.6
+     - -10.5 / -10.2
+     - -0.8 / -5.0
+   * - ``u_tile2``
+     - -4.7 / +1.4
+     - -4.2 / +1.7
+     - +8.4 / +11.0
+   * - ``u_tile3``
+     - -7.3 / +4.2
+     - -5.6 / +5.5
+     - +2.8 / +10.9
+
+The global-route estimate is no closer to the routed clock than the placement
+estimate, so moving the balance to the global-route stage would not help; a
+balance that holds after routing needs the clock branches' wiring fixed
+before the signal routing, or a trim after it that can move SS and FF
+separately.
+
 Sign-off
 --------
 
