@@ -206,16 +206,31 @@ signoff:
 	$(MAKE) --no-print-directory -k -j $(SIGNOFF_PARALLEL) final-aca_tile final-aca_frontend synth-aca_top b0-partitions \
 	  || status=1; \
 	$(MAKE) --no-print-directory -k abstract-aca_tile abstract-aca_frontend || status=1; \
-	$(MAKE) --no-print-directory -k -j $(SIGNOFF_PARALLEL) final-aca_top b0-top \
-	  $(foreach level,$(PARTITIONS),signoff-run-$(level) b0-signoff-run-$(level)) || status=1; \
+	$(MAKE) --no-print-directory -k -j $(SIGNOFF_PARALLEL) final-aca_top b0-top signoff-run-partitions \
+	  b0-signoff-run-partitions || status=1; \
 	$(MAKE) --no-print-directory -k -j $(SIGNOFF_PARALLEL) handoff b0-handoff signoff-run-aca_top b0-signoff-run-aca_top \
 	  || status=1; \
 	$(MAKE) --no-print-directory -k own-checks b0-own-checks || status=1; \
 	exit $$status
 
 # Sign-off run of one level on its final database, built before
+# SIGNOFF_RECORD=--record writes the figures of a release run into runs/signoff.csv
+SIGNOFF_RECORD ?=
 $(signoff_run_targets): signoff-run-%:
-	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$*
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/$*
+
+# The partitions' sign-off runs one after the other, so that they hold one job beside the tops' back ends
+# Given a job each, they took every job of the tops' phase and held the tops back for the length of a run.
+.PHONY: signoff-run-partitions b0-signoff-run-partitions
+signoff-run-partitions:
+	@status=0; \
+	for level in $(PARTITIONS); do $(MAKE) --no-print-directory signoff-run-$$level || status=1; done; \
+	exit $$status
+
+b0-signoff-run-partitions:
+	@status=0; \
+	for level in $(PARTITIONS); do $(MAKE) --no-print-directory b0-signoff-run-$$level || status=1; done; \
+	exit $$status
 
 own-checks: $(own_checks)
 

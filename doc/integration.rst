@@ -499,10 +499,13 @@ sign-off run of a B0 level compares its pins and outline with A0's final
 database, which must exist by then.
 
 ``make signoff`` builds both revisions. A0's and B0's partitions are built
-side by side, then both tops beside the partitions' sign-off runs, then the
-hand-off views and the tops' sign-off runs, and last the own checks of both
-revisions. ``SIGNOFF_PARALLEL`` (4) sets how many of those jobs run at once,
-and ``SIGNOFF_JOBS`` (4) the jobs inside each sign-off run.
+side by side, then both tops beside the partitions' sign-off runs (those of
+each revision one after the other), then the hand-off views and the tops'
+sign-off runs, and last the own checks of both revisions.
+``SIGNOFF_PARALLEL`` (4) sets how many of those jobs run at once,
+``SIGNOFF_JOBS`` (4) the jobs inside each sign-off run, and
+``SIGNOFF_RECORD=--record`` makes each sign-off run write its figures into
+``runs/signoff.csv``.
 
 .. list-table:: Revision B0
    :header-rows: 1

@@ -130,7 +130,7 @@ b0_signoff_run_targets := $(foreach level,$(b0_levels),b0-signoff-run-$(level))
 
 $(b0_signoff_run_targets): b0-signoff-run-%:
 	@status=0; \
-	signoff run signoff/b0/$*.toml -j $(SIGNOFF_JOBS) --out $(b0_dir)/signoff/$* || status=1; \
+	signoff run signoff/b0/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(b0_dir)/signoff/$* || status=1; \
 	$(if $(filter $*,$(b0_partitions)),$(call b0_utilization,$*) || status=1;) \
 	exit $$status
 
