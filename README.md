@@ -73,8 +73,13 @@ committed B0 scripts no longer rebuild b0-tile-1 and b0-frontend-1 (nor
 b0-top-2, which reads their views) exactly.
 
 A `make signoff` from an empty `build/` of a fresh clone was started at
-commit 877be8f. Its A0 partitions are built and repeat tile-route-3 and
-frontend-route-2 exactly; the rest of its result is not in yet.
+commit 877be8f. It built all four partitions of both revisions: A0's repeat
+tile-route-3 and frontend-route-2 exactly, and so does the B0 tile
+(b0-tile-1), while the B0 front end changed with its tree stage's new
+branch-register step. It was then stopped and started again at commit
+73bdcda, which changes only how `make signoff` shares its jobs and adds
+`--record`, so that the tops' back ends start beside the partitions'
+sign-off runs. Its result is not in yet.
 
 Continuous integration (`bash .ci/run`) last passed in a fresh clone at
 commit efd122d, in 31 minutes beside two top-level detailed routing runs (19 minutes
