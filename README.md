@@ -167,24 +167,25 @@ Open items:
   front-end port register sits on a branch net of the B0 front end's tree, 39
   ps ahead of its neighbours. The B0 partitions' tree stage now moves such a
   register to the nearest leaf net (tried on b0-frontend-1's placement, where
-  it moved exactly that register), but the B0 partitions and top have not been
-  rebuilt with it. After routing, the front end's branch also runs 12 ps late
-  against the registers across its ports, which the tree stage, balancing on
-  placement parasitics, does not see; a post-route trim by threshold-voltage
-  swaps, tried on scratch copies of b0-top-2, did not bring every boundary
-  under 30 ps at both corners (`runs/b0-top-2.rst`). The B0 tile's logic fills
-  53.8% of A0's core against the 55% that the plan gives for the drop (the
-  check allows 0.5 points); no logic is added to reach a size. In the B0
-  bench's case of a weight write made while the front end holds word 255 of
-  a sweep, the pipe leaves no idle slot for 170 slots while the write
-  crosses, so that sweep (5,552 cycles) does not meet the condition of the
-  6,000-cycle bound. The case with one idle slot in every 21 throughout ends in
-  5,402 cycles, but its write is performed before word 244 is swept. The
-  specification does not promise that a sweep operation is taken at every
-  idle slot, which both cases assume. Gate-level simulation of B0 at the top
-  has not been run. A0's own bench fails on B0 only where it reads `ID`, which
-  B0 changes; B0's bench expects the new value. One B0 mutant survives, the
-  same `clear_count[5]` inversion as in A0.
+  it moved exactly that register), and the clean run's B0 front end took it,
+  but no B0 top has been built on that front end yet. After routing, the front
+  end's branch also runs 12 ps late against the registers across its ports,
+  which the tree stage, balancing on placement parasitics, does not see; a
+  post-route trim by threshold-voltage swaps, tried on scratch copies of
+  b0-top-2, did not bring every boundary under 30 ps at both corners
+  (`runs/b0-top-2.rst`). The B0 tile's logic fills 53.8% of A0's core against
+  the 55% that the plan gives for the drop (the check allows 0.5 points); no
+  logic is added to reach a size. In the B0 bench's case of a weight write
+  made while the front end holds word 255 of a sweep, the pipe leaves no idle
+  slot for 170 slots while the write crosses, so that sweep (5,552 cycles)
+  does not meet the condition of the 6,000-cycle bound. The case with one idle
+  slot in every 21 throughout ends in 5,402 cycles, but its write is performed
+  before word 244 is swept. The specification does not promise that a sweep
+  operation is taken at every idle slot, which both cases assume. Gate-level
+  simulation of B0 at the top passes in b0-top-2's sign-off (gatesim, 24
+  items). A0's own bench fails on B0 only where it reads `ID`, which B0
+  changes; B0's bench expects the new value. One B0 mutant survives, the same
+  `clear_count[5]` inversion as in A0.
 - Two mutants of the top-level draw survive, and by analysis neither can
   change any port. With the front end's `clear_count[5]` inverted
   (aca_frontend.sv line 82) the counter reads k XOR 32 on even cycles and k on
