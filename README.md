@@ -147,8 +147,8 @@ cells and SRAMs fill 51% of each partition's core (`doc/floorplan.rst`).
 Open items:
 
 - One `make signoff` from an empty `build/` at one commit, for both revisions,
-  has not been run. Until it is, no level's sign-off is shown to come from a
-  clean rebuild, and release 1.0 is not made.
+  has not completed (see Status). Until it does, the tops' sign-off is not
+  shown to come from a clean rebuild, and release 1.0 is not made.
 - Top detailed routing takes 1.5 to 2.2 hours at 12 threads (five to seven
   passes, 5,400 to 6,700 markers in the first), most of them M2 and M3
   spacing in the top logic.
