@@ -79,7 +79,10 @@ tile-route-3 and frontend-route-2 exactly, and so does the B0 tile
 branch-register step. It was then stopped and started again at commit
 73bdcda, which changes only how `make signoff` shares its jobs and adds
 `--record`, so that the tops' back ends start beside the partitions'
-sign-off runs. Its result is not in yet.
+sign-off runs. Its A0 top repeats top-route-8 byte for byte through the tree
+stage, and its global-route database differs from top-route-8's in 92 bytes,
+with the same timing and repair figures in the stage's log. Its result is not
+in yet.
 
 Continuous integration (`bash .ci/run`) last passed in a fresh clone at
 commit efd122d, in 31 minutes beside two top-level detailed routing runs (19 minutes
