@@ -82,8 +82,8 @@ branch-register step. It was then stopped and started again at commit
 sign-off runs. Its A0 top repeats top-route-8 byte for byte through the tree
 stage, and its global-route database differs from top-route-8's in 92 bytes,
 with the same timing and repair figures in the stage's log. Its sign-off run
-of the A0 tile gives `SIGNOFF PASS` (27 checks; lock and levels do not apply
-in a clone without the locked files' folder). The rest of its result is not
+of the A0 tile gives `SIGNOFF PASS` (27 checks; lock and levels were not applicable
+in that run). The rest of its result is not
 in yet.
 
 Continuous integration (`bash .ci/run`) last passed in a fresh clone at
