@@ -94,3 +94,16 @@ b0-top-2,aca_top-b0,grt,5.1,0.0,12.0,0,,41209,
 b0-top-2,aca_top-b0,route,10.1,0.0,7.7,0,0,,
 b0-top-2,aca_top-b0,final,10.1,0.0,7.7,0,0,,
 b0-top-2,aca_top-b0,signoff,10.5,0.0,7.7,0,0,3128,
+clean-1,aca_tile,signoff,1.6,0.0,7.7,0,0,,
+clean-1,aca_frontend,signoff,0.3,0.0,7.2,0,0,,
+clean-1,aca_top,signoff,15.1,0.0,9.2,0,0,,
+clean-1,aca_frontend-b0,cts,-1.0,-1.9,12.0,,,3268,
+clean-1,aca_frontend-b0,grt,-2.8,-4.7,10.1,0,,3279,
+clean-1,aca_frontend-b0,route,-0.0,-0.0,9.0,0,0,,
+clean-1,aca_frontend-b0,final,0.2,0.0,9.0,0,0,,
+clean-1,aca_top-b0,cts,3.6,0.0,11.6,,,41229,
+clean-1,aca_top-b0,grt,5.4,0.0,11.6,0,,41256,
+clean-1,aca_top-b0,route,-28.3,-92.0,8.2,0,0,,
+clean-1,aca_top-b0,final,7.5,0.0,7.2,0,0,,
+clean-1,aca_tile-b0,signoff,4.2,0.0,7.4,0,0,,
+clean-1,aca_frontend-b0,signoff,0.3,0.0,9.0,0,0,,

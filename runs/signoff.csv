@@ -9,7 +9,7 @@ aca_frontend,excepted_endpoints,0
 aca_frontend,exceptions,4
 aca_frontend,hold_slack_ns,0.007191
 aca_frontend,period_ns,0.8
-aca_frontend,power_mw,37.6984
+aca_frontend,power_mw,37.5394
 aca_frontend,setup_slack_ns,0.000277
 aca_frontend,synth_cells,12717
 aca_frontend,timed_endpoints,10024
@@ -17,18 +17,18 @@ aca_frontend,wire_length_um,92738.3
 aca_frontend-b0,bench_descriptors_per_cycle,1
 aca_frontend-b0,bench_return_latency_cycles,11
 aca_frontend-b0,bench_sweep_cycles,4631
-aca_frontend-b0,cell_area_um2,2506.32
+aca_frontend-b0,cell_area_um2,2501.86
 aca_frontend-b0,core_area_um2,4870.42
 aca_frontend-b0,die_area_um2,5029.58
 aca_frontend-b0,excepted_endpoints,0
 aca_frontend-b0,exceptions,4
-aca_frontend-b0,hold_slack_ns,0.007502
+aca_frontend-b0,hold_slack_ns,0.009048
 aca_frontend-b0,period_ns,0.8
-aca_frontend-b0,power_mw,36.9534
+aca_frontend-b0,power_mw,36.9628
 aca_frontend-b0,setup_slack_ns,0.000318
 aca_frontend-b0,synth_cells,14004
 aca_frontend-b0,timed_endpoints,11540
-aca_frontend-b0,wire_length_um,108719
+aca_frontend-b0,wire_length_um,109079
 aca_tile,bench_descriptors_per_cycle,1
 aca_tile,bench_return_latency_cycles,11
 aca_tile,bench_sweep_cycles,4743
@@ -39,7 +39,7 @@ aca_tile,excepted_endpoints,0
 aca_tile,exceptions,4
 aca_tile,hold_slack_ns,0.007661
 aca_tile,period_ns,0.8
-aca_tile,power_mw,83.5029
+aca_tile,power_mw,83.4087
 aca_tile,setup_slack_ns,0.001565
 aca_tile,synth_cells,14494
 aca_tile,timed_endpoints,10584

@@ -19,72 +19,39 @@ is cut out. `runs/aca_top_routed.png` shows the whole GDS.
 
 ## Status
 
-Revision A0 is signed off at every level. The `signoff run` of each level
-gives `SIGNOFF PASS`: the row tile (run tile-route-3, 29 checks), the front end
-(frontend-route-2) and, for the first time, the top (top-route-8, 29 checks,
-`runs/top-route-8.rst`). The top's run used the scripts of commit 4ac0036,
-which this commit still holds for every A0 stage. Its own checks pass too:
-flat timing in both modes at SS and FF (setup +0.5 ps, hold +7.7 ps in func
-and +8.6 ps in shift, no cell over its slew or load limit, every partition
-boundary within 25.3 ps), and the scan shift of all 13 chains. The A0
-hand-off views (`make handoff`) come from these databases.
+Revision A0 is signed off from one clean rebuild. Run clean-1
+(`runs/clean-1.rst`) is a `make signoff` in a fresh clone, begun with an empty
+`build/` at commit 877be8f and resumed at 5c32a3e, whose changes since touch
+only the sign-off targets and the README. It rebuilt every A0 level to the
+signed-off databases of tile-route-3, frontend-route-2 and top-route-8 byte
+for byte (`6_final.odb`, `6_final.def` and `6_final.v`; the SPEF and GDS
+differ only in their dates). On these databases `signoff run --release` gives
+`SIGNOFF PASS` at every level with the lock compared: the tile (29 checks),
+the front end (29) and the top (30). The make's own runs with `--record` pass
+at the tile (27 checks) and the front end (28), and its run of the top was
+still running at this commit. A0's own checks, run with `make own-checks` on
+the same build, pass: flat timing in both modes at SS and FF (setup +0.5 ps, hold
++7.7 ps in func and +8.6 ps in shift, every partition boundary within
+25.3 ps, no cell over its slew or load limit), the scan shift of all 13
+chains, four-state, SLVT share, IR spread (0.39% and 0.49%) and the
+self-tests.
 
-These A0 figures come from runs made step by step, each stage rebuilt only
-where its inputs changed. One `make signoff` from an empty `build/` has not
-completed yet, so release 1.0 is not made. In the one that is under way (see
-below), the A0 tile and front end rebuilt from synthesis to their final
-databases are identical to the signed-off ones: `6_final.odb`, `6_final.def`
-and `6_final.v` compare equal byte for byte, and the SPEF differs only in its
-date line.
-
-What closed the top in this round:
-
-- Every partition pin whose net reaches more than 20 um gets a buffer beside
-  it at the tree stage (705 pins). In top-route-7 the last buffer of five
-  tile inputs stood beside `u_tile2` and drove `u_tile3` 96 um away over
-  `u_tile2`, to 174.6 ps against the views' 160 ps. Top-route-8 has no pin
-  over its limit (worst load 6.89 fF against 10).
-- The routed setup miss (-34.1 ps on the export's read pointer) was closed by
-  the swap ECO with 11 cells in SLVT, and sign-off reads +15.1 ps at SS and
-  +9.2 ps of hold at FF. IR stays at 1.47% on VDD and 1.11% on VSS against
-  2%.
-
-Revision B0 (per-class weighted counting) is specified, reviewed
-(`doc/design_review.rst`), and written as patches in `eco/b0/` that make applies
-to a copy of the committed tree in `build/b0/` (`eco/b0.mk`). B0's bench passes
-16 of 16 items, with 100% of 838 lines and 98.8% of branches covered and 29 of
-30 mutants killed (20 of 20 in control logic), at commit 96f5923. Every B0
-level is routed in A0's outline and pins. The B0 tile (b0-tile-1) and the B0
-front end (b0-frontend-1) are signed off with `--record` (29 checks each, the
-frozen outline, pins and pin order among them). The B0 top is
-signed off too: b0-top-2, built from the tree stage on with the pin buffers
-and a fanout bound of 20 on the top's own nets, gives `SIGNOFF PASS` with
-`--record` (30 checks, setup +10.5 ps at SS, hold +7.7 ps at FF, IR 1.47% and
-1.11%, `runs/b0-top-2.rst`). So every level of both revisions has a
-`SIGNOFF PASS` from the runs named here. B0 is not complete: its flat timing
-fails on the boundary spread (front end 48.2 ps, tiles up to 37.0 ps at SS,
-against 30 ps), although setup (+4.0 ps), hold (+7.5 ps), slew and load meet
-across the hierarchy, and the B0 tile's utilization (53.8%) is below its 55%
-target. The B0 hand-off views (`make b0-handoff`) were collected from these
-databases. B0's other own checks pass: four-state, scan shift of 13 chains,
-IR spread (0.41% and 0.37%) and the self-tests. Since commit 877be8f, B0's
-partitions' tree stage moves registers off the tree's branch nets, so the
-committed B0 scripts no longer rebuild b0-tile-1 and b0-frontend-1 (nor
-b0-top-2, which reads their views) exactly.
-
-A `make signoff` from an empty `build/` of a fresh clone was started at
-commit 877be8f. It built all four partitions of both revisions: A0's repeat
-tile-route-3 and frontend-route-2 exactly, and so does the B0 tile
-(b0-tile-1), while the B0 front end changed with its tree stage's new
-branch-register step. It was then stopped and started again at commit
-73bdcda, which changes only how `make signoff` shares its jobs and adds
-`--record`, so that the tops' back ends start beside the partitions'
-sign-off runs. Its A0 top repeats top-route-8 byte for byte through the tree
-stage, and its global-route database differs from top-route-8's in 92 bytes,
-with the same timing and repair figures in the stage's log. Its sign-off run
-of the A0 tile gives `SIGNOFF PASS` (27 checks; lock and levels were not applicable
-in that run). The rest of its result is not
-in yet.
+Revision B0 is rebuilt at every level in the same run, in A0's outline and
+pins. The B0 tile repeats b0-tile-1 byte for byte. The B0 front end is new,
+because its tree stage now moves registers off the tree's branch nets (it
+moved the one port register that b0-frontend-1 clocked 39 ps early). The B0
+top is rebuilt on the front end's new views (setup +7.5 ps at SS, hold +7.2
+ps at FF in the flow). The make's sign-off runs with `--record` pass at the
+B0 tile (28 checks) and the B0 front end (29), and the B0 front end fills
+55.33% of A0's core. The B0 top's sign-off runs were still running at this
+commit. B0 is not complete. Its flat timing, run on this build with the flat
+script, meets setup (+2.3 ps) and hold (+5.7 ps) but fails on the boundary
+spread. The front end reads 57.9 ps at SS and 38.1 ps at FF, and `u_tile3`
+30.2 ps at SS, against 30 ps. The front end's figure now comes from the top's
+own tree. One leaf buffer (`clkbuf_leaf_27_core_clk_regs`, BUFx8 with 21
+loads on 28.5 fF) clocks `u_export.skid_data` 25 to 33 ps after the leaf of
+`u_export.capture_data`. The B0 tile's logic fills 53.8% of A0's core against its 55%
+target. Both items stay in `signoff/pending`.
 
 Continuous integration (`bash .ci/run`) last passed in a fresh clone at
 commit efd122d, in 31 minutes beside two top-level detailed routing runs (19 minutes
@@ -96,39 +63,40 @@ clock-pin slew is judged by the sign-off's own clock check alone.
 | Throughput | 1 descriptor per cycle | 1.000 | bench workload | met |
 | Descriptor to estimate return | 13 cycles at most | 11 | bench workload | met |
 | Sweep of all 16,384 buckets | 6,000 cycles | 4,743 | bench workload | met |
-| Core clock, tile, routed, setup at SS | 0.8 ns | WNS +1.6 ps | tile-route-3 | met |
-| Hold, tile, routed, FF | 8 ps uncertainty | +7.9 ps func, +7.4 ps shift | tile-route-3 | met |
-| Core clock, front end, routed, setup at SS | 0.8 ns | WNS +0.1 ps after the swap ECO | frontend-route-2 | met |
-| Hold, front end, routed, FF | 8 ps uncertainty | +7.2 ps func, +8.6 ps shift | frontend-route-2 | met |
-| Core clock, top, routed, setup at SS | 0.8 ns | WNS +15.1 ps; flat +0.5 ps | top-route-8 | met |
-| Hold, top, routed, FF | 8 ps uncertainty | +9.2 ps func, +11.6 ps shift (flow); flat +7.7 ps func, +8.6 ps shift | top-route-8 | met |
-| Port-register skew at the top | 40 ps from the mean | 10.3 ps at SS | top-route-8 | met |
-| Top clock tree across partition boundaries | 30 ps | front end 25.3 ps, tiles 17.2 to 23.5 ps at SS; 14.2 to 22.8 ps at FF (flat) | top-route-8 | met |
+| Core clock, tile, routed, setup at SS | 0.8 ns | WNS +1.6 ps | tile-route-3, repeated by clean-1 | met |
+| Hold, tile, routed, FF | 8 ps uncertainty | +7.9 ps func, +7.4 ps shift | tile-route-3, repeated by clean-1 | met |
+| Core clock, front end, routed, setup at SS | 0.8 ns | WNS +0.1 ps after the swap ECO | frontend-route-2, repeated by clean-1 | met |
+| Hold, front end, routed, FF | 8 ps uncertainty | +7.2 ps func, +8.6 ps shift | frontend-route-2, repeated by clean-1 | met |
+| Core clock, top, routed, setup at SS | 0.8 ns | WNS +15.1 ps; flat +0.5 ps | top-route-8, repeated by clean-1 | met |
+| Hold, top, routed, FF | 8 ps uncertainty | +9.2 ps func, +11.6 ps shift (flow); flat +7.7 ps func, +8.6 ps shift | top-route-8, repeated by clean-1 | met |
+| Port-register skew at the top | 40 ps from the mean | 10.3 ps at SS | top-route-8, repeated by clean-1 | met |
+| Top clock tree across partition boundaries | 30 ps | front end 25.3 ps, tiles 17.2 to 23.5 ps at SS; 14.2 to 22.8 ps at FF (flat) | top-route-8, repeated by clean-1 | met |
 | Slew and load across the hierarchy | the kit's limits inside every level | no cell over (flat); no partition pin over the views' 160 ps or 10 fF in the sign-off (worst load 6.89 fF) | top-route-8 | met |
 | SLVT share per partition | 25% at most | tile 0.6%, front end 2.1% (final databases) | tile-route-3, frontend-route-2 | met |
 | Utilization of the final partitions | | tile 55.6%, front end 61.2% of the core, cells and SRAMs without fill | tile-route-3, frontend-route-2 | reported |
 | Static IR drop, partition share | 1% | passes in both partitions' runs | tile-route-3, frontend-route-2 | met (estimate: SRAM power as stated) |
-| Static IR drop, top share | 2% | 1.47% VDD, 1.11% VSS | top-route-8 | met (estimate: SRAM power as stated) |
-| DRC and LVS | no marker beyond a stock block's | pass at every level | tile-route-3, frontend-route-2, top-route-8 | met |
+| Static IR drop, top share | 2% | 1.47% VDD, 1.11% VSS | top-route-8, repeated by clean-1 | met (estimate: SRAM power as stated) |
+| DRC and LVS | no marker beyond a stock block's | pass at every level | tile-route-3, frontend-route-2, top-route-8, repeated by clean-1 | met |
 | Partition utilization at RTL freeze | 51% | tile 51.2%, front end 51.0% | synthesis of the frozen RTL | met |
 | Top channels | 10 um at most | 9.72 um and 8.1 um | floorplan check | met |
 | Cells | about 117,000 planned | 83,039 (4 x 14,502 + 12,720 + 12,311) synthesized | synthesis of the frozen RTL | below plan; see below |
 | Coverage | 90% of lines and branches | 100% of 758 lines, 98.8% of 321 branches | `make function` at commit f1e0fd5 | met |
 | Mutants, top-level draw | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | `make function` at commit f1e0fd5 | met, two survivors listed below |
 | Mutants, tile draw | 26 of 30, 14 of 20 in control | 30 of 30, 16 of 20 | tile-route-3 | met |
-| Sign-off | `SIGNOFF PASS` at every level | A0: tile, front end and top pass (29 checks each). B0: tile, front end (29 each) and top (30) pass, frozen outline and pins among them | tile-route-3, frontend-route-2, top-route-8; b0-tile-1, b0-frontend-1, b0-top-2 | met from step-by-step runs; the clean run is open |
+| Sign-off | `SIGNOFF PASS` at every level | A0 from one clean rebuild: `--release` passes at the tile (29 checks), front end (29) and top (30); the make's `--record` runs pass at the tile (27) and front end (28), the top's was running. B0: tile (28) and front end (29) pass in clean-1; the B0 top passed as b0-top-2 (30), and its clean-1 runs were running | clean-1 at 5c32a3e; b0-top-2 | met for A0; B0 top open in the clean run |
 | Four-state reset check | no control output unknown after reset | none at any level; self-test fails as it should | `make four-state` at commit dbc241a | met |
-| Scan shift simulation | every chain flushes | tile 4 chains (574, 574, 574, 572), front end 4 chains (546, 546, 546, 545), top 5 chains (3,753, 3,753, 3,753, 3,742, 82 with the partitions' flops); self-test catches all three broken copies | `make scan-shift` on the final netlists of top-route-8 | met |
-| Flat timing across the levels | setup at SS, hold at SS and FF, both modes, slew and load, boundaries within 30 ps | A0: all four sessions pass. B0: setup, hold, slew and load pass, boundaries fail (front end 48.2 ps, tiles 25.7 to 37.0 ps at SS) | `make flat-timing` on the final netlists of top-route-8; the same script on b0-top-2's | met for A0, open for B0 |
-| B0 utilization of A0's outline | 55% (the check allows 0.5 points) | tile 53.8%, front end 55.3% (synthesis) | `make b0-utilization-*` | met at the front end; open at the tile, whose B0 logic fills 1.2 points less, and no logic is added to reach a size |
+| Scan shift simulation | every chain flushes | tile 4 chains (574, 574, 574, 572), front end 4 chains (546, 546, 546, 545), top 5 chains (3,753, 3,753, 3,753, 3,742, 82 with the partitions' flops); self-test catches all three broken copies | `make scan-shift` on the final netlists of top-route-8 and of clean-1's A0 build | met |
+| Flat timing across the levels | setup at SS, hold at SS and FF, both modes, slew and load, boundaries within 30 ps | A0: all four sessions pass. B0: setup (+2.3 ps), hold (+5.7 ps), slew and load pass, boundaries fail (front end 57.9 ps at SS and 38.1 ps at FF, `u_tile3` 30.2 ps at SS, the other tiles 25.7 to 26.0 ps) | `make own-checks` on clean-1's A0 build; the flat script on clean-1's B0 build | met for A0, open for B0 |
+| B0 utilization of A0's outline | 55% (the check allows 0.5 points) | tile 53.81%, front end 55.33% (synthesis) | the utilization step of clean-1's B0 sign-off runs | met at the front end; open at the tile, whose B0 logic fills 1.2 points less, and no logic is added to reach a size. The script fails only above the band and prints the shortfall below it |
 
 The tile's and the front end's figures come from their runs tile-route-3 and
-frontend-route-2 at commit fb2447c, and their sign-off figures are recorded in
-`runs/signoff.csv`. The top's come from run top-route-8, placed from the
-scripts of commit af0d322 (top-route-7's placement) and built from the tree
-stage on with those of commit 4ac0036 (`runs/top-route-8.rst`). B0's come from
-b0-tile-1, b0-frontend-1 and b0-top-2 (`runs/b0-top-2.rst`). Run records are
-in `runs/`.
+frontend-route-2 at commit fb2447c, and the top's from run top-route-8, placed
+from the scripts of commit af0d322 and built from the tree stage on with those
+of commit 4ac0036 (`runs/top-route-8.rst`). Clean-1 rebuilt all three from
+commit 5c32a3e to the same databases, and its sign-off runs renewed the
+partitions' rows of `runs/signoff.csv`. B0's figures come from clean-1, except
+where b0-tile-1 or b0-top-2 is named (`runs/b0-top-2.rst`). Run records are in
+`runs/`.
 
 `BUCKETS_PER_WORD` is 8, the largest accepted value, because the first
 synthesis came to 79,208 cells in all, below the planned 117,000, and the
@@ -151,9 +119,8 @@ cells and SRAMs fill 51% of each partition's core (`doc/floorplan.rst`).
 
 Open items:
 
-- One `make signoff` from an empty `build/` at one commit, for both revisions,
-  has not completed (see Status). Until it does, the tops' sign-off is not
-  shown to come from a clean rebuild, and release 1.0 is not made.
+- The clean run's sign-off runs of the B0 top, and its own checks, were still
+  running at this commit, so release 1.0 is not named yet.
 - Top detailed routing takes 1.5 to 2.2 hours at 12 threads (five to seven
   passes, 5,400 to 6,700 markers in the first), most of them M2 and M3
   spacing in the top logic.
@@ -167,19 +134,21 @@ Open items:
   by reading the design while revision B0 was specified. A0 is frozen, and B0
   must give A0's counts at weight 128, so both keep it; B0's own rounding bits
   avoid it.
-- Revision B0: every level is signed off, and the flat timing of B0 fails on
-  the boundary spread alone (row `b0-flat-timing` in `signoff/pending`). One
-  front-end port register sits on a branch net of the B0 front end's tree, 39
-  ps ahead of its neighbours. The B0 partitions' tree stage now moves such a
-  register to the nearest leaf net (tried on b0-frontend-1's placement, where
-  it moved exactly that register), and the clean run's B0 front end took it,
-  but no B0 top has been built on that front end yet. After routing, the front
-  end's branch also runs 12 ps late against the registers across its ports,
-  which the tree stage, balancing on placement parasitics, does not see; a
-  post-route trim by threshold-voltage swaps, tried on scratch copies of
-  b0-top-2, did not bring every boundary under 30 ps at both corners
-  (`runs/b0-top-2.rst`). The B0 tile's logic fills 53.8% of A0's core against
-  the 55% that the plan gives for the drop (the check allows 0.5 points); no
+- Revision B0: the flat timing of B0 fails on the boundary spread alone (row
+  `b0-flat-timing` in `signoff/pending`). In b0-top-2 one front-end port
+  register sat on a branch net of the front end's tree, 39 ps early, and the
+  routed front-end branch ran 12 ps late. A post-route trim by
+  threshold-voltage swaps, tried on scratch copies of b0-top-2, did not bring
+  every boundary under 30 ps at both corners (`runs/b0-top-2.rst`). Clean-1's
+  B0 front end moves that register to a leaf, and its tiles' boundaries come
+  to 25.7 to 30.2 ps at SS and 17.0 to 21.7 ps at FF. Its front end's
+  boundary is set by the top's own tree instead. `u_export.skid_data`, across
+  the front end's ports, is clocked by a BUFx8 leaf with 21 loads on 28.5 fF,
+  25 to 33 ps after the leaf of `u_export.capture_data`, and that gives
+  57.9 ps at SS. Bounding the load of the top's leaf buffers in the tree stage
+  needs a new B0 top from the tree stage on, which was not run. The B0 tile's
+  logic fills 53.8% of A0's core against the 55% that the plan gives for the
+  drop (the check allows 0.5 points), and no
   logic is added to reach a size. In the B0 bench's case of a weight write
   made while the front end holds word 255 of a sweep, the pipe leaves no idle
   slot for 170 slots while the write crosses, so that sweep (5,552 cycles)
@@ -187,7 +156,7 @@ Open items:
   slot in every 21 throughout ends in 5,402 cycles, but its write is performed
   before word 244 is swept. The specification does not promise that a sweep
   operation is taken at every idle slot, which both cases assume. Gate-level
-  simulation of B0 at the top passes in b0-top-2's sign-off (gatesim, 24
+  simulation of B0 at the top passed in b0-top-2's sign-off (gatesim, 24
   items). A0's own bench fails on B0 only where it reads `ID`, which B0
   changes; B0's bench expects the new value. One B0 mutant survives, the same
   `clear_count[5]` inversion as in A0.
