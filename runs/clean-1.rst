@@ -152,9 +152,42 @@ registers of that leaf arrive at 495.7 to 503.7 ps, and those of
 
 The top's tree stage balances each partition's branch against the mean of the
 top's registers, and nothing in it bounds how far one of the top's own leaves
-lies from that mean, so this leaf was left as built. A bound on the load of each leaf buffer, in the B0
-top's tree stage, would need a B0 top rebuilt from that stage on, about
-four hours of routing beside other runs, which did not fit this run.
+lies from that mean, so this leaf was left as built. A trial of the tree stage alone, on scratch copies of this run's B0
+placement, compared the register tree's clustering bounds (20 sinks within
+40 um, as committed) with tighter ones. Its figures are the top's ungated
+registers at the tree stage, on placement parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clustering
+     - Spread SS / FF
+     - ``skid_data[27]`` from the mean, SS
+     - Setup SS after the stage
+   * - 20 sinks, 40 um (committed)
+     - 25.5 / 18.1 ps
+     - +16.3 ps
+     - +3.6 ps
+   * - 20 sinks, 20 um
+     - 17.3 / 12.3 ps
+     - +10.8 ps
+     - +10.1 ps
+   * - 12 sinks, 40 um
+     - 23.7 / 17.0 ps
+     - +11.5 ps
+     - +10.5 ps
+   * - 12 sinks, 20 um
+     - 21.4 / 16.1 ps
+     - +13.3 ps
+     - +2.2 ps
+
+A 20 um diameter narrows the top's own spread by a third at the tree stage.
+The routed leaf of ``skid_data`` came out later than this estimate had it,
+so the trial does not show that the flat boundary would close. It needs a B0
+top rebuilt from the tree stage on with that bound, about four hours of
+routing beside other runs, and that build was not made. The change was not
+committed, so that the committed B0 scripts still build what this run
+built.
 
 Checks not made or not met
 --------------------------

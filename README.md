@@ -145,8 +145,10 @@ Open items:
   boundary is set by the top's own tree instead. `u_export.skid_data`, across
   the front end's ports, is clocked by a BUFx8 leaf with 21 loads on 28.5 fF,
   25 to 33 ps after the leaf of `u_export.capture_data`, and that gives
-  57.9 ps at SS. Bounding the load of the top's leaf buffers in the tree stage
-  needs a new B0 top from the tree stage on, which was not run. The B0 tile's
+  57.9 ps at SS. A trial of the tree stage alone with a 20 um cluster diameter
+  (40 um committed) narrows the spread of the top's own registers from 25.5
+  to 17.3 ps on placement parasitics (`runs/clean-1.rst`). No B0 top has been
+  routed with it. The B0 tile's
   logic fills 53.8% of A0's core against the 55% that the plan gives for the
   drop (the check allows 0.5 points), and no
   logic is added to reach a size. In the B0 bench's case of a weight write
