@@ -77,6 +77,27 @@ the lock.
    SIGNOFF PASS aca_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults        (--release)
    SIGNOFF PASS aca_frontend: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults    (--release)
    SIGNOFF PASS aca_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults                 (--release)
+   SIGNOFF PASS aca_tile-b0: 30 passed; not applicable: antenna, rebuilt, levels, faults             (--release)
+   SIGNOFF PASS aca_frontend-b0: 30 passed; not applicable: antenna, rebuilt, levels, faults         (--release)
+
+The make's run of the A0 top passes too, and that of the B0 top fails on one
+check:
+
+.. code-block:: text
+
+   SIGNOFF PASS aca_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   FAIL  clocks       14 of 16 items passed, 5141 s
+           fail slew/func/TT: 184.43 ps (at most 60), u_export.g_entry[38].beat[17]$_DFF_P_/CLK; 24 of 3986 pins over
+           fail slew/shift/TT: 184.43 ps (at most 60), u_export.g_entry[38].beat[17]$_DFF_P_/CLK; 24 of 3986 pins over
+
+The failing pins are on one leaf of the gated clock of ``u_export.g_entry[38]``.
+Its BUFx12 stands at (39, 86) um, beside most of its registers, and the
+placement put ``beat[17]`` at (1, 156) um and ``beat[21]`` at (18, 107) um.
+The leaf carries 32.1 fF of wire. b0-top-2 passed this check on its own
+placement. The tree stage left it on that leaf, and the flow sets no slew limit
+on clock nets, so no stage reported it. The B0 top's
+release run was stopped once this was known, since it reads the same
+database.
 
 The A0 top's release run reads setup +15.1 ps at SS, hold +9.2 ps at FF,
 port skew 10.3 ps and IR 1.47%, as top-route-8 did. The recorded figures of
@@ -192,6 +213,8 @@ built.
 Checks not made or not met
 --------------------------
 
+- The B0 top fails its sign-off on clock slew (``clocks``), so B0 is not
+  signed off from this run and release 1.0 is not named.
 - The B0 flat timing fails on the boundary spread (row ``b0-flat-timing``).
 - The B0 tile fills 53.81% of A0's core against 55% (row
   ``b0-utilization``). The utilization script fails only above the band and
@@ -200,5 +223,5 @@ Checks not made or not met
   the make's own checks of B0.
 - The A0 own checks were run with ``make own-checks`` beside the make, reading
   the IR tables of the A0 top's release run, ahead of the make's own pass.
-- When this record was written, the make's sign-off runs of both tops, its
-  own checks of both revisions and the B0 release runs were still running.
+- When this record was written, the make's run of the B0 top and its own
+  checks of both revisions were still running.

@@ -28,8 +28,7 @@ for byte (`6_final.odb`, `6_final.def` and `6_final.v`; the SPEF and GDS
 differ only in their dates). On these databases `signoff run --release` gives
 `SIGNOFF PASS` at every level with the lock compared: the tile (29 checks),
 the front end (29) and the top (30). The make's own runs with `--record` pass
-at the tile (27 checks) and the front end (28), and its run of the top was
-still running at this commit. A0's own checks, run with `make own-checks` on
+at the tile (27 checks), the front end (28) and the top (29). A0's own checks, run with `make own-checks` on
 the same build, pass: flat timing in both modes at SS and FF (setup +0.5 ps, hold
 +7.7 ps in func and +8.6 ps in shift, every partition boundary within
 25.3 ps, no cell over its slew or load limit), the scan shift of all 13
@@ -43,8 +42,14 @@ moved the one port register that b0-frontend-1 clocked 39 ps early). The B0
 top is rebuilt on the front end's new views (setup +7.5 ps at SS, hold +7.2
 ps at FF in the flow). The make's sign-off runs with `--record` pass at the
 B0 tile (28 checks) and the B0 front end (29), and the B0 front end fills
-55.33% of A0's core. The B0 top's sign-off runs were still running at this
-commit. B0 is not complete. Its flat timing, run on this build with the flat
+55.33% of A0's core. The B0 top's sign-off run fails on one check,
+`clocks`: the clock slew at TT reaches 184.4 ps against 60 ps on 24 of 3,986
+clock pins. The leaf buffer of the gated clock of `u_export.g_entry[38]`
+stands at (39, 86) um and reaches a register placed at (1, 156) um, over
+32.1 fF of wire. b0-top-2, on the earlier placement, passed this check, and
+the flow does not check clock slew. So the B0 top is not signed off from the
+clean run, and release 1.0 is not named. B0 is not complete in two more
+items. Its flat timing, run on this build with the flat
 script, meets setup (+2.3 ps) and hold (+5.7 ps) but fails on the boundary
 spread. The front end reads 57.9 ps at SS and 38.1 ps at FF, and `u_tile3`
 30.2 ps at SS, against 30 ps. The front end's figure now comes from the top's
@@ -83,7 +88,7 @@ clock-pin slew is judged by the sign-off's own clock check alone.
 | Coverage | 90% of lines and branches | 100% of 758 lines, 98.8% of 321 branches | `make function` at commit f1e0fd5 | met |
 | Mutants, top-level draw | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | `make function` at commit f1e0fd5 | met, two survivors listed below |
 | Mutants, tile draw | 26 of 30, 14 of 20 in control | 30 of 30, 16 of 20 | tile-route-3 | met |
-| Sign-off | `SIGNOFF PASS` at every level | A0 from one clean rebuild: `--release` passes at the tile (29 checks), front end (29) and top (30); the make's `--record` runs pass at the tile (27) and front end (28), the top's was running. B0: tile (28) and front end (29) pass in clean-1; the B0 top passed as b0-top-2 (30), and its clean-1 runs were running | clean-1 at 5c32a3e; b0-top-2 | met for A0; B0 top open in the clean run |
+| Sign-off | `SIGNOFF PASS` at every level | A0 from one clean rebuild: the make's `--record` runs pass at the tile (27 checks), front end (28) and top (29), and `--release` at each (29, 29, 30). B0: tile and front end pass (28 and 29; `--release` 30 each); the B0 top fails on `clocks` (slew 184.4 ps against 60 at TT on 24 clock pins of one gated leaf); b0-top-2 had passed (30) | clean-1 at 5c32a3e; b0-top-2 | met for A0; open for the B0 top |
 | Four-state reset check | no control output unknown after reset | none at any level; self-test fails as it should | `make four-state` at commit dbc241a | met |
 | Scan shift simulation | every chain flushes | tile 4 chains (574, 574, 574, 572), front end 4 chains (546, 546, 546, 545), top 5 chains (3,753, 3,753, 3,753, 3,742, 82 with the partitions' flops); self-test catches all three broken copies | `make scan-shift` on the final netlists of top-route-8 and of clean-1's A0 build | met |
 | Flat timing across the levels | setup at SS, hold at SS and FF, both modes, slew and load, boundaries within 30 ps | A0: all four sessions pass. B0: setup (+2.3 ps), hold (+5.7 ps), slew and load pass, boundaries fail (front end 57.9 ps at SS and 38.1 ps at FF, `u_tile3` 30.2 ps at SS, the other tiles 25.7 to 26.0 ps) | `make own-checks` on clean-1's A0 build; the flat script on clean-1's B0 build | met for A0, open for B0 |
@@ -119,8 +124,11 @@ cells and SRAMs fill 51% of each partition's core (`doc/floorplan.rst`).
 
 Open items:
 
-- The clean run's sign-off runs of the B0 top, and its own checks, were still
-  running at this commit, so release 1.0 is not named yet.
+- The B0 top of the clean run fails its sign-off on clock slew, on one
+  gated leaf of `u_export` whose register was placed 70 um from the rest (see
+  Status). The tree stage left that register on a leaf 70 um away, and the
+  flow sets no slew limit on clock nets, so no stage reported it. Release 1.0 is not named until
+  every level of both revisions passes from one clean run.
 - Top detailed routing takes 1.5 to 2.2 hours at 12 threads (five to seven
   passes, 5,400 to 6,700 markers in the first), most of them M2 and M3
   spacing in the top logic.
