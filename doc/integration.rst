@@ -533,13 +533,15 @@ Open items
 The README lists the open items and the sign-off state of every level. These
 affect integration.
 
-* Revision A0 is signed off at every level, but from runs made step by step.
-  One ``make signoff`` from an empty ``build/`` has not been run, so the
-  rebuild of each level is not yet shown to repeat the signed-off databases.
-* Revision B0's top fails the flat timing's boundary check: the spread of
-  clock arrivals at the registers around the front end reaches 48.2 ps, and
-  around the tiles 25.7 to 37.0 ps, against 30 ps. B0's flat timing still
-  meets setup (+4.0 ps at SS) and hold (+7.5 ps at FF) across every boundary.
-  The README gives the cause and state.
+* Revision A0 is signed off at every level from one ``make signoff`` that
+  began with an empty ``build/`` (run clean-1), which rebuilt the signed-off
+  databases exactly. ``signoff run --release`` passes at each level.
+* Revision B0's top, as built by that run, fails its sign-off on clock slew
+  at one gated leaf of ``u_export`` (184.4 ps against 60 ps at TT on 24
+  pins). Its flat timing fails the boundary check: the spread of clock
+  arrivals at the registers around the front end reaches 57.9 ps, and around
+  the tiles 25.7 to 30.2 ps, against 30 ps. B0's flat timing still meets
+  setup (+2.3 ps at SS) and hold (+5.7 ps at FF) across every boundary. The
+  README gives the cause and state.
 * The SRAM views are typical only and their power is the specification's
   estimate, so every figure that involves an SRAM is an estimate.
