@@ -223,5 +223,13 @@ Checks not made or not met
   the make's own checks of B0.
 - The A0 own checks were run with ``make own-checks`` beside the make, reading
   the IR tables of the A0 top's release run, ahead of the make's own pass.
-- When this record was written, the make's run of the B0 top and its own
-  checks of both revisions were still running.
+- ``make b0-own-checks``, run by hand on the same build once the B0 top's
+  sign-off had written its IR tables, passes four-state, the scan shift of
+  13 chains (tile chains 658, 658, 658 and 655), IR spread (0.43% on VDD,
+  0.39% on VSS) and the self-tests. It fails the flat timing in all four
+  sessions on the boundaries, and the final check of the B0 front end, whose
+  routed cells and SRAMs fill 67.3% of the core against the flow's bound of
+  62% (``FAIL utilization 67.3% over 62%``). The B0 tile reads 59.0% and the
+  B0 top passes.
+- When this record was written, the make's own pass over the own checks of
+  both revisions had not run, since it follows the B0 top's sign-off run.

@@ -56,7 +56,13 @@ spread. The front end reads 57.9 ps at SS and 38.1 ps at FF, and `u_tile3`
 own tree. One leaf buffer (`clkbuf_leaf_27_core_clk_regs`, BUFx8 with 21
 loads on 28.5 fF) clocks `u_export.skid_data` 25 to 33 ps after the leaf of
 `u_export.capture_data`. The B0 tile's logic fills 53.8% of A0's core against its 55%
-target. Both items stay in `signoff/pending`.
+target. Both items stay in `signoff/pending`. B0's own checks, run with
+`make b0-own-checks` on the same build, pass four-state, the scan shift of
+13 chains, IR spread (0.43% and 0.39%) and every self-test. Besides the flat
+timing, which fails in all four sessions on the boundaries alone, they fail
+the final check of the B0 front end: its routed cells and SRAMs fill 67.3%
+of the core against the flow's bound of 62%, which A0's front end meets at
+61.2%.
 
 Continuous integration (`bash .ci/run`) last passed in a fresh clone at
 commit efd122d, in 31 minutes beside two top-level detailed routing runs (19 minutes
@@ -93,6 +99,7 @@ clock-pin slew is judged by the sign-off's own clock check alone.
 | Scan shift simulation | every chain flushes | tile 4 chains (574, 574, 574, 572), front end 4 chains (546, 546, 546, 545), top 5 chains (3,753, 3,753, 3,753, 3,742, 82 with the partitions' flops); self-test catches all three broken copies | `make scan-shift` on the final netlists of top-route-8 and of clean-1's A0 build | met |
 | Flat timing across the levels | setup at SS, hold at SS and FF, both modes, slew and load, boundaries within 30 ps | A0: all four sessions pass. B0: setup (+2.3 ps), hold (+5.7 ps), slew and load pass, boundaries fail (front end 57.9 ps at SS and 38.1 ps at FF, `u_tile3` 30.2 ps at SS, the other tiles 25.7 to 26.0 ps) | `make own-checks` on clean-1's A0 build; the flat script on clean-1's B0 build | met for A0, open for B0 |
 | B0 utilization of A0's outline | 55% (the check allows 0.5 points) | tile 53.81%, front end 55.33% (synthesis) | the utilization step of clean-1's B0 sign-off runs | met at the front end; open at the tile, whose B0 logic fills 1.2 points less, and no logic is added to reach a size. The script fails only above the band and prints the shortfall below it |
+| B0 final utilization of the partitions | the flow's bound of 62% of the core | tile 59.0%, front end 67.3% (cells and SRAMs of the routed database) | `make b0-own-checks` on clean-1's B0 build | met at the tile; open at the front end |
 
 The tile's and the front end's figures come from their runs tile-route-3 and
 frontend-route-2 at commit fb2447c, and the top's from run top-route-8, placed
@@ -124,6 +131,9 @@ cells and SRAMs fill 51% of each partition's core (`doc/floorplan.rst`).
 
 Open items:
 
+- The B0 front end's routed cells and SRAMs fill 67.3% of the core, over the
+  flow's bound of 62%, so its final check fails. Its synthesized netlist fills
+  55.33%, and repair and the tree stage add the rest.
 - The B0 top of the clean run fails its sign-off on clock slew, on one
   gated leaf of `u_export` whose register was placed 70 um from the rest (see
   Status). The tree stage left that register on a leaf 70 um away, and the
