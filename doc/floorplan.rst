@@ -346,6 +346,19 @@ that the tree builder leaves on a branch net down to the nearest leaf below
 it. One such register in the B0 front end sat 39 ps ahead of its neighbours
 (run b0-frontend-1).
 
+B0's top tree stage clusters the leaves of its own registers within 20 um in
+place of 40. On the placement of run clean-1 that narrows the spread of the
+top's ungated registers from 25.5 to 17.3 ps at SS (12.3 at FF) at the tree
+stage. It then splits the long wires that the tree builder leaves in the
+gated trees of the export entries: an entry's 64 registers lie over the whole
+register file (39 x 111 um), and its H-tree hung sinks up to 118 um from
+their driver. In clean-1 one such leaf, routed mostly on M3 around the file,
+reached 184 ps of slew at TT against the 60 ps limit. Every sink more than
+45 um from its driver now goes behind a chain of buffers, one stage for each
+40 um, the last at the centre of the sinks within 20 um of the farthest one:
+41 sinks behind 72 stages on clean-1's placement, with setup +10.2 ps at SS
+and hold +12.0 ps at FF after the tree stage (run b0-top-3).
+
 Partition budgets
 -----------------
 
