@@ -536,12 +536,13 @@ affect integration.
 * Revision A0 is signed off at every level from one ``make signoff`` that
   began with an empty ``build/`` (run clean-1), which rebuilt the signed-off
   databases exactly. ``signoff run --release`` passes at each level.
-* Revision B0's top, as built by that run, fails its sign-off on clock slew
-  at one gated leaf of ``u_export`` (184.4 ps against 60 ps at TT on 24
-  pins). Its flat timing fails the boundary check: the spread of clock
-  arrivals at the registers around the front end reaches 57.9 ps, and around
-  the tiles 25.7 to 30.2 ps, against 30 ps. B0's flat timing still meets
-  setup (+2.3 ps at SS) and hold (+5.7 ps at FF) across every boundary. The
-  README gives the cause and state.
+* Revision B0's top is not signed off. Its latest build (run b0-top-3)
+  passes every sign-off check but ``clocks``: the clock slew at TT reaches
+  69.0 ps against 60 ps on 6 pins of one gated leaf of
+  ``u_export.g_entry[44]``. Its flat timing meets setup (+1.7 ps at SS) and
+  hold (+4.6 ps at FF) across every boundary and every boundary's spread at
+  FF, and fails the spread at SS: 46.5 ps around the front end and 31.5 and
+  30.6 ps around ``u_tile1`` and ``u_tile3``, against 30 ps. The README gives
+  the cause and state.
 * The SRAM views are typical only and their power is the specification's
   estimate, so every figure that involves an SRAM is an estimate.

@@ -107,3 +107,7 @@ clean-1,aca_top-b0,route,-28.3,-92.0,8.2,0,0,,
 clean-1,aca_top-b0,final,7.5,0.0,7.2,0,0,,
 clean-1,aca_tile-b0,signoff,4.2,0.0,7.4,0,0,,
 clean-1,aca_frontend-b0,signoff,0.3,0.0,9.0,0,0,,
+b0-top-3,aca_top-b0,cts,10.2,0.0,12.0,,,41269,
+b0-top-3,aca_top-b0,grt,0.6,0.0,12.0,0,,41292,
+b0-top-3,aca_top-b0,route,-26.7,-82.8,6.8,0,0,,
+b0-top-3,aca_top-b0,final,1.7,0.0,4.6,0,0,41292,

@@ -38,31 +38,32 @@ self-tests.
 Revision B0 is rebuilt at every level in the same run, in A0's outline and
 pins. The B0 tile repeats b0-tile-1 byte for byte. The B0 front end is new,
 because its tree stage now moves registers off the tree's branch nets (it
-moved the one port register that b0-frontend-1 clocked 39 ps early). The B0
-top is rebuilt on the front end's new views (setup +7.5 ps at SS, hold +7.2
-ps at FF in the flow). The make's sign-off runs with `--record` pass at the
-B0 tile (28 checks) and the B0 front end (29), and the B0 front end fills
-55.33% of A0's core. The B0 top's sign-off run fails on one check,
-`clocks`: the clock slew at TT reaches 184.4 ps against 60 ps on 24 of 3,986
-clock pins. The leaf buffer of the gated clock of `u_export.g_entry[38]`
-stands at (39, 86) um and reaches a register placed at (1, 156) um, over
-32.1 fF of wire. b0-top-2, on the earlier placement, passed this check, and
-the flow does not check clock slew. So the B0 top is not signed off from the
-clean run, and release 1.0 is not named. B0 is not complete in two more
-items. Its flat timing, run on this build with the flat
-script, meets setup (+2.3 ps) and hold (+5.7 ps) but fails on the boundary
-spread. The front end reads 57.9 ps at SS and 38.1 ps at FF, and `u_tile3`
-30.2 ps at SS, against 30 ps. The front end's figure now comes from the top's
-own tree. One leaf buffer (`clkbuf_leaf_27_core_clk_regs`, BUFx8 with 21
-loads on 28.5 fF) clocks `u_export.skid_data` 25 to 33 ps after the leaf of
-`u_export.capture_data`. The B0 tile's logic fills 53.8% of A0's core against its 55%
-target. Both items stay in `signoff/pending`. B0's own checks, run with
-`make b0-own-checks` on the same build, pass four-state, the scan shift of
-13 chains, IR spread (0.43% and 0.39%) and every self-test. Besides the flat
-timing, which fails in all four sessions on the boundaries alone, they fail
-the final check of the B0 front end: its routed cells and SRAMs fill 67.3%
-of the core against the flow's bound of 62%, which A0's front end meets at
-61.2%.
+moved the one port register that b0-frontend-1 clocked 39 ps early). The
+make's sign-off runs with `--record` pass at the B0 tile (28 checks) and the
+B0 front end (29), and `--release` passes at both (30 each). The B0 front
+end fills 55.33% of A0's core. The B0 top is not signed off. Clean-1's B0 top
+failed `clocks` (184.4 ps of clock slew against 60 ps at TT on one gated
+leaf of `u_export`). Run b0-top-3 (`runs/b0-top-3.rst`) rebuilt it from the
+tree stage in the same clone at commit 51f042a, with the leaves clustered
+within 20 um and the tree builder's long clock wires split by buffer chains.
+Its make run with `--record` passes 29 checks, DRC, LVS, IR and timing among
+them (setup +1.7 ps at SS, hold +4.6 ps at FF), and fails `clocks` on
+another gated leaf: 69.0 ps at TT on 6 pins of `u_export.g_entry[44]`,
+whose leaf is routed mostly on M2 and M3 (72.9 ps at SS in the flow's own
+reading). A B0 ECO stage that gives such a net a copy of its driver beside
+its far sinks is being tried on a scratch copy of b0-top-3 and is not in the
+flow yet. Release 1.0 is not named. B0's flat timing on b0-top-3 meets setup
+(+1.7 ps), hold (+4.6 ps), slew and load in all four sessions, and every
+boundary at FF, and fails the boundary spread at SS: the front end 46.5 ps,
+`u_tile1` 31.5 ps and `u_tile3` 30.6 ps against 30 ps (clean-1: 57.9 ps and
+30.2 ps). The B0 tile's own tree spreads its port registers over 25.6 ps,
+and the routed tile branches drift up to 9 ps against the tree stage's
+estimate. The B0 tile's logic fills 53.8% of A0's core against its 55%
+target. B0's own checks on clean-1's build pass four-state, the scan shift
+of 13 chains, IR spread (0.43% and 0.39%) and every self-test, and fail the
+final check of the B0 front end: its routed cells and SRAMs fill 67.3% of
+the core against the flow's bound of 62%, which A0's front end meets at
+61.2%. These three items stay in `signoff/pending`.
 
 Continuous integration (`bash .ci/run`) last passed in a fresh clone at
 commit efd122d, in 31 minutes beside two top-level detailed routing runs (19 minutes
@@ -94,10 +95,10 @@ clock-pin slew is judged by the sign-off's own clock check alone.
 | Coverage | 90% of lines and branches | 100% of 758 lines, 98.8% of 321 branches | `make function` at commit f1e0fd5 | met |
 | Mutants, top-level draw | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | `make function` at commit f1e0fd5 | met, two survivors listed below |
 | Mutants, tile draw | 26 of 30, 14 of 20 in control | 30 of 30, 16 of 20 | tile-route-3 | met |
-| Sign-off | `SIGNOFF PASS` at every level | A0 from one clean rebuild: the make's `--record` runs pass at the tile (27 checks), front end (28) and top (29), and `--release` at each (29, 29, 30). B0: tile and front end pass (28 and 29; `--release` 30 each); the B0 top fails on `clocks` (slew 184.4 ps against 60 at TT on 24 clock pins of one gated leaf); b0-top-2 had passed (30) | clean-1 at 5c32a3e; b0-top-2 | met for A0; open for the B0 top |
+| Sign-off | `SIGNOFF PASS` at every level | A0 from one clean rebuild: the make's `--record` runs pass at the tile (27 checks), front end (28) and top (29), and `--release` at each (29, 29, 30). B0: tile and front end pass (28 and 29; `--release` 30 each); the B0 top fails on `clocks` alone (b0-top-3: 29 passed, slew 69.0 ps against 60 at TT on 6 pins of one gated leaf; clean-1: 184.4 ps on 24 pins) | clean-1 at 5c32a3e; b0-top-3 at 51f042a | met for A0; open for the B0 top |
 | Four-state reset check | no control output unknown after reset | none at any level; self-test fails as it should | `make four-state` at commit dbc241a | met |
 | Scan shift simulation | every chain flushes | tile 4 chains (574, 574, 574, 572), front end 4 chains (546, 546, 546, 545), top 5 chains (3,753, 3,753, 3,753, 3,742, 82 with the partitions' flops); self-test catches all three broken copies | `make scan-shift` on the final netlists of top-route-8 and of clean-1's A0 build | met |
-| Flat timing across the levels | setup at SS, hold at SS and FF, both modes, slew and load, boundaries within 30 ps | A0: all four sessions pass. B0: setup (+2.3 ps), hold (+5.7 ps), slew and load pass, boundaries fail (front end 57.9 ps at SS and 38.1 ps at FF, `u_tile3` 30.2 ps at SS, the other tiles 25.7 to 26.0 ps) | `make own-checks` on clean-1's A0 build; the flat script on clean-1's B0 build | met for A0, open for B0 |
+| Flat timing across the levels | setup at SS, hold at SS and FF, both modes, slew and load, boundaries within 30 ps | A0: all four sessions pass. B0: setup (+1.7 ps), hold (+4.6 ps), slew and load pass in all four, every boundary passes at FF; at SS the front end reads 46.5 ps, `u_tile1` 31.5 ps and `u_tile3` 30.6 ps, the others 25.7 and 28.2 ps | `make own-checks` on clean-1's A0 build; `make flat-timing` on b0-top-3's B0 build | met for A0, open for B0 |
 | B0 utilization of A0's outline | 55% (the check allows 0.5 points) | tile 53.81%, front end 55.33% (synthesis) | the utilization step of clean-1's B0 sign-off runs | met at the front end; open at the tile, whose B0 logic fills 1.2 points less, and no logic is added to reach a size. The script fails only above the band and prints the shortfall below it |
 | B0 final utilization of the partitions | the flow's bound of 62% of the core | tile 59.0%, front end 67.3% (cells and SRAMs of the routed database) | `make b0-own-checks` on clean-1's B0 build | met at the tile; open at the front end |
 
@@ -106,9 +107,11 @@ frontend-route-2 at commit fb2447c, and the top's from run top-route-8, placed
 from the scripts of commit af0d322 and built from the tree stage on with those
 of commit 4ac0036 (`runs/top-route-8.rst`). Clean-1 rebuilt all three from
 commit 5c32a3e to the same databases, and its sign-off runs renewed the
-partitions' rows of `runs/signoff.csv`. B0's figures come from clean-1, except
-where b0-tile-1 or b0-top-2 is named (`runs/b0-top-2.rst`). Run records are in
-`runs/`.
+partitions' rows of `runs/signoff.csv`. B0's partition figures come from
+clean-1, and its top's and flat figures from b0-top-3, whose `--record` run
+renewed the B0 top's rows of `runs/signoff.csv` although it failed
+(`runs/b0-top-3.rst`). Run records are in `runs/`. `runs/aca_top_b0_routed.png`
+shows b0-top-3's GDS, drawn by `flow/layout_image.py` in its image stage.
 
 `BUCKETS_PER_WORD` is 8, the largest accepted value, because the first
 synthesis came to 79,208 cells in all, below the planned 117,000, and the
@@ -134,11 +137,12 @@ Open items:
 - The B0 front end's routed cells and SRAMs fill 67.3% of the core, over the
   flow's bound of 62%, so its final check fails. Its synthesized netlist fills
   55.33%, and repair and the tree stage add the rest.
-- The B0 top of the clean run fails its sign-off on clock slew, on one
-  gated leaf of `u_export` whose register was placed 70 um from the rest (see
-  Status). The tree stage left that register on a leaf 70 um away, and the
-  flow sets no slew limit on clock nets, so no stage reported it. Release 1.0 is not named until
-  every level of both revisions passes from one clean run.
+- The B0 top fails its sign-off on clock slew at one gated leaf of
+  `u_export` (b0-top-3: 69.0 ps against 60 ps at TT on 6 pins; see Status).
+  The export entries' gated registers lie over the whole register file, and
+  their leaves route mostly on M2 and M3. The flow sets no slew limit on
+  clock nets, so no stage reports it. Release 1.0 is not named until every
+  level of both revisions passes.
 - Top detailed routing takes 1.5 to 2.2 hours at 12 threads (five to seven
   passes, 5,400 to 6,700 markers in the first), most of them M2 and M3
   spacing in the top logic.
@@ -153,20 +157,19 @@ Open items:
   must give A0's counts at weight 128, so both keep it; B0's own rounding bits
   avoid it.
 - Revision B0: the flat timing of B0 fails on the boundary spread alone (row
-  `b0-flat-timing` in `signoff/pending`). In b0-top-2 one front-end port
-  register sat on a branch net of the front end's tree, 39 ps early, and the
-  routed front-end branch ran 12 ps late. A post-route trim by
-  threshold-voltage swaps, tried on scratch copies of b0-top-2, did not bring
-  every boundary under 30 ps at both corners (`runs/b0-top-2.rst`). Clean-1's
-  B0 front end moves that register to a leaf, and its tiles' boundaries come
-  to 25.7 to 30.2 ps at SS and 17.0 to 21.7 ps at FF. Its front end's
-  boundary is set by the top's own tree instead. `u_export.skid_data`, across
-  the front end's ports, is clocked by a BUFx8 leaf with 21 loads on 28.5 fF,
-  25 to 33 ps after the leaf of `u_export.capture_data`, and that gives
-  57.9 ps at SS. A trial of the tree stage alone with a 20 um cluster diameter
-  (40 um committed) narrows the spread of the top's own registers from 25.5
-  to 17.3 ps on placement parasitics (`runs/clean-1.rst`). No B0 top has been
-  routed with it. The B0 tile's
+  `b0-flat-timing` in `signoff/pending`), at SS only. Five builds have tried:
+  b0-top-1, b0-top-2 (with pin buffers and a fanout bound), a post-route trim
+  by threshold-voltage swaps on scratch copies of b0-top-2, clean-1 (the
+  partitions' branch registers moved to leaves) and b0-top-3 (20 um leaves,
+  long clock wires split). The best, b0-top-3, reads the front end 46.5 ps,
+  `u_tile1` 31.5 ps and `u_tile3` 30.6 ps at SS, and every boundary within
+  27.2 ps at FF. Two causes remain (`runs/b0-top-3.rst`). The B0 tile's own
+  tree clocks its port registers over 25.6 ps at SS, from `address3[5]` to
+  the weight table, which leaves 4.4 ps for the branches, and the routed
+  tile branches drift up to 9 ps against the tree stage's estimate. The
+  front end's boundary ends at `u_export.skid_data`, on a slow branch of the
+  top's tree in the south-west corner of the top logic, 26.9 ps after the
+  boundary's mean. The B0 tile's
   logic fills 53.8% of A0's core against the 55% that the plan gives for the
   drop (the check allows 0.5 points), and no
   logic is added to reach a size. In the B0 bench's case of a weight write
@@ -176,7 +179,7 @@ Open items:
   slot in every 21 throughout ends in 5,402 cycles, but its write is performed
   before word 244 is swept. The specification does not promise that a sweep
   operation is taken at every idle slot, which both cases assume. Gate-level
-  simulation of B0 at the top passed in b0-top-2's sign-off (gatesim, 24
+  simulation of B0 at the top passed in b0-top-3's sign-off (gatesim, 24
   items). A0's own bench fails on B0 only where it reads `ID`, which B0
   changes; B0's bench expects the new value. One B0 mutant survives, the same
   `clear_count[5]` inversion as in A0.
