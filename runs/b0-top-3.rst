@@ -147,3 +147,44 @@ What limits them, read from the same reports:
   registers (440.7 ps). In clean-1 the latest register, ``skid_data[27]``,
   was 36.9 ps after that mean, so the 20 um clusters narrowed this branch's
   lag and did not remove it.
+
+Sign-off
+--------
+
+The make's run with ``--record`` (``make b0-signoff-run-aca_top``):
+
+.. code-block:: text
+
+   FAIL  clocks       14 of 16 items passed, 2043 s
+           fail slew/func/TT: 69.021 ps (at most 60), u_export.g_entry[44].beat[14]$_DFF_P_/CLK; 6 of 3986 pins over
+           fail slew/shift/TT: 69.021 ps (at most 60), u_export.g_entry[44].beat[14]$_DFF_P_/CLK; 6 of 3986 pins over
+   SIGNOFF FAIL aca_top-b0 (not signed off): 29 passed; failed: clocks; not applicable: antenna, rebuilt, faults, record
+
+Every other check passes, DRC, LVS, IR, gate-level simulation and slack
+among them (setup +1.7 ps, hold +4.6 ps). A ``--release`` run started beside
+it on the same database was stopped once ``clocks`` had failed there too.
+
+The 184 ps leaf of clean-1 is gone. The pins over the limit now lie on
+``clknet_3_2_0_u_export.g_entry[44].entry_clk``: a BUFx12 at (42, 37) um
+drives 13 registers between (32, 4) and (53, 30) um over 80 um of wire, all
+of it on M2 to M4 (23 um of M2, 41 um of M3). Every sink lies within 45 um
+of the driver (the farthest 42.5 um), so the split rule left it alone. Its slew comes from the wire: the flow's reading at SS is
+72.9 ps, 3.9 ps above the sign-off's at TT. On a scratch copy, swapping its
+driver and the driver above it to SLVT took it only to 70.4 ps.
+
+Clock ECO on a scratch copy
+---------------------------
+
+A routed ECO was tried on a scratch copy of this run's ``5_3_eco.odb``, with
+two scripts outside the flow. The first extracted the routed parasitics and
+listed every clock net of the tree builder with a pin over 60 ps at SS: this
+net alone, with 12 of its 13 sinks over 50 ps. The second gave the net a
+copy of its driver, fed from the same input net and placed at the centre of
+those 12 sinks, held every other cell in place, destroyed the wires of the
+two changed nets, and routed incrementally (global routing with
+``-start_incremental`` and ``-end_incremental``, fill, detailed routing).
+Placement moved the copy by 0.1 um. The detailed router then assigned
+tracks to every net of the design (about 180,000 wires, as in a full
+route), and its passes left 559 and then 544 markers after 41 and 38
+minutes at 8 threads. It was stopped there, since it was not converging.
+No database from it was kept, and the flow has no clock ECO stage.

@@ -50,9 +50,11 @@ Its make run with `--record` passes 29 checks, DRC, LVS, IR and timing among
 them (setup +1.7 ps at SS, hold +4.6 ps at FF), and fails `clocks` on
 another gated leaf: 69.0 ps at TT on 6 pins of `u_export.g_entry[44]`,
 whose leaf is routed mostly on M2 and M3 (72.9 ps at SS in the flow's own
-reading). A B0 ECO stage that gives such a net a copy of its driver beside
-its far sinks is being tried on a scratch copy of b0-top-3 and is not in the
-flow yet. Release 1.0 is not named. B0's flat timing on b0-top-3 meets setup
+reading). A routed ECO that gave that leaf a copy of its driver beside its
+sinks was tried on a scratch copy of b0-top-3 and stopped: the detailed
+router re-routed every net and still held 544 markers after two passes. The
+miss stands in `signoff/pending` as `aca_top-b0:clocks:slew/*`, so a rerun
+of the B0 top's sign-off reads OPEN, not PASS. Release 1.0 is not named. B0's flat timing on b0-top-3 meets setup
 (+1.7 ps), hold (+4.6 ps), slew and load in all four sessions, and every
 boundary at FF, and fails the boundary spread at SS: the front end 46.5 ps,
 `u_tile1` 31.5 ps and `u_tile3` 30.6 ps against 30 ps (clean-1: 57.9 ps and
@@ -63,11 +65,12 @@ target. B0's own checks on clean-1's build pass four-state, the scan shift
 of 13 chains, IR spread (0.43% and 0.39%) and every self-test, and fail the
 final check of the B0 front end: its routed cells and SRAMs fill 67.3% of
 the core against the flow's bound of 62%, which A0's front end meets at
-61.2%. These three items stay in `signoff/pending`.
+61.2%. These three items stay in `signoff/pending` too.
 
-Continuous integration (`bash .ci/run`) last passed in a fresh clone at
-commit efd122d, in 31 minutes beside two top-level detailed routing runs (19 minutes
-alone at aeb05ad). The SDCs set no slew limit on clock paths, so the
+Continuous integration (`bash .ci/run`) passed on the landing of commit
+39b36ca in 17 minutes (1,036 s); a fresh clone at commit efd122d took 31
+minutes beside two top-level detailed routing runs (19 minutes alone at
+aeb05ad). The SDCs set no slew limit on clock paths, so the
 clock-pin slew is judged by the sign-off's own clock check alone.
 
 | Target | Limit | Measured | Run | State |
@@ -141,8 +144,14 @@ Open items:
   `u_export` (b0-top-3: 69.0 ps against 60 ps at TT on 6 pins; see Status).
   The export entries' gated registers lie over the whole register file, and
   their leaves route mostly on M2 and M3. The flow sets no slew limit on
-  clock nets, so no stage reports it. Release 1.0 is not named until every
-  level of both revisions passes.
+  clock nets, so no stage reports it. b0-top-3's tree-stage change and a
+  routed ECO on a scratch copy have missed it, and an SLVT swap of the leaf's
+  drivers reads 70.4 ps at SS (row `aca_top-b0:clocks:slew/*` in
+  `signoff/pending`; `runs/b0-top-3.rst`).
+  A next attempt could bound the clock leaves' wire at the tree stage by their
+  routed layers (M2 and M3, not the M5 that the estimate assumes), or route
+  the clock nets first with a lower layer limit of M4 at the leaves. Release
+  1.0 is not named until every level of both revisions passes.
 - Top detailed routing takes 1.5 to 2.2 hours at 12 threads (five to seven
   passes, 5,400 to 6,700 markers in the first), most of them M2 and M3
   spacing in the top logic.
