@@ -188,3 +188,14 @@ tracks to every net of the design (about 180,000 wires, as in a full
 route), and its passes left 559 and then 544 markers after 41 and 38
 minutes at 8 threads. It was stopped there, since it was not converging.
 No database from it was kept, and the flow has no clock ECO stage.
+
+Own checks
+----------
+
+``make b0-own-checks`` in the clone on this build: four-state passes, the
+scan shift passes on all 13 chains, IR spread passes (0.41% on VDD and 0.38%
+on VSS, in the top logic), and every self-test catches its bad input. The
+final checks pass at the tile (59.0%) and the top, with SLVT shares of 0.1%
+and 0.3%, and fail at the front end (67.3% against the flow's 62%), whose
+SLVT share the recipe then does not reach. The flat timing fails at SS as
+above.

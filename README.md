@@ -61,11 +61,14 @@ boundary at FF, and fails the boundary spread at SS: the front end 46.5 ps,
 30.2 ps). The B0 tile's own tree spreads its port registers over 25.6 ps,
 and the routed tile branches drift up to 9 ps against the tree stage's
 estimate. The B0 tile's logic fills 53.8% of A0's core against its 55%
-target. B0's own checks on clean-1's build pass four-state, the scan shift
-of 13 chains, IR spread (0.43% and 0.39%) and every self-test, and fail the
-final check of the B0 front end: its routed cells and SRAMs fill 67.3% of
-the core against the flow's bound of 62%, which A0's front end meets at
-61.2%. These three items stay in `signoff/pending` too.
+target. B0's own checks (`make b0-own-checks` on b0-top-3's build) pass
+four-state, the scan shift of 13 chains, IR spread (0.41% on VDD and 0.38%
+on VSS), the SLVT share of the tile (0.1%) and the top (0.3%) and every
+self-test. They fail the flat timing (above) and the final check of the B0
+front end: its routed cells and SRAMs fill 67.3% of the core against the
+flow's bound of 62%, which A0's front end meets at 61.2%. The front end's
+SLVT share is not reached after that failure in the same recipe (clean-1's
+front end took 15 cells to SLVT). These three items stay in `signoff/pending` too.
 
 Continuous integration (`bash .ci/run`) passed on the landing of commit
 39b36ca in 17 minutes (1,036 s); a fresh clone at commit efd122d took 31
