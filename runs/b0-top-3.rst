@@ -185,7 +185,7 @@ two changed nets, and routed incrementally (global routing with
 ``-start_incremental`` and ``-end_incremental``, fill, detailed routing).
 Placement moved the copy by 0.1 um. The detailed router then assigned
 tracks to every net of the design (about 180,000 wires, as in a full
-route), and its passes left 559 and then 544 markers after 41 and 38
+route), and its passes left 559, 544 and 544 markers after 41, 38 and 27
 minutes at 8 threads. It was stopped there, since it was not converging.
 No database from it was kept, and the flow has no clock ECO stage.
 

@@ -52,7 +52,7 @@ another gated leaf: 69.0 ps at TT on 6 pins of `u_export.g_entry[44]`,
 whose leaf is routed mostly on M2 and M3 (72.9 ps at SS in the flow's own
 reading). A routed ECO that gave that leaf a copy of its driver beside its
 sinks was tried on a scratch copy of b0-top-3 and stopped: the detailed
-router re-routed every net and still held 544 markers after two passes. The
+router re-routed every net and still held 544 markers after three passes. The
 miss stands in `signoff/pending` as `aca_top-b0:clocks:slew/*`, so a rerun
 of the B0 top's sign-off reads OPEN, not PASS. Release 1.0 is not named. B0's flat timing on b0-top-3 meets setup
 (+1.7 ps), hold (+4.6 ps), slew and load in all four sessions, and every
