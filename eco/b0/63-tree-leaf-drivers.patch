@@ -1,11 +1,47 @@
-Top tree stage of B0: a leaf whose wire would slow the clock edge gets its driver at the median of its registers
+Top tree stage of B0: a leaf whose wire would slow the clock edge gets its driver at the median of its registers, and no split stage or moved driver stands in a channel between a partition and the die's edge
 
 --- a/flow/cts_top.tcl
 +++ b/flow/cts_top.tcl
-@@ -45,6 +45,72 @@
+@@ -45,6 +45,109 @@
  proc point_distance {a b} {
    return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
  }
++
++# Keep split stages and moved drivers out of the narrow channels between a partition and the die's edge
++# The front end stands 3.7 um inside the die's west edge. That channel has rows, and the placer puts a few export
++# registers in it, but its tracks on M5 and up are scarce: in the first global route of b0-top-4 the clock net
++# between two split stages in it went 290 um round the front end (49.6 fF, 194 ps to the next stage, setup
++# -429.5 ps at SS). A stage or a driver whose place falls in such a channel stands just outside the channel's end
++# nearest its own driver instead, and the leaf below it, routed on the signal layers, runs along the channel.
++set die [$block getDieArea]
++set die_box [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {ord::dbu_to_microns $value}]
++set edge_channels {}
++foreach inst [$block getInsts] {
++  if {![[$inst getMaster] isBlock]} continue
++  set box [$inst getBBox]
++  lassign [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}] x0 y0 x1 y1
++  lassign $die_box dx0 dy0 dx1 dy1
++  if {$x0 - $dx0 < 5} { lappend edge_channels [list $dx0 $y0 $x0 $y1 vertical] }
++  if {$dx1 - $x1 < 5} { lappend edge_channels [list $x1 $y0 $dx1 $y1 vertical] }
++  if {$y0 - $dy0 < 5} { lappend edge_channels [list $x0 $dy0 $x1 $y0 horizontal] }
++  if {$dy1 - $y1 < 5} { lappend edge_channels [list $x0 $y1 $x1 $dy1 horizontal] }
++}
++puts "cts: [llength $edge_channels] channels under 5 um between a partition and the die's edge"
++proc channel_exit {origin point} {
++  lassign $origin ox oy
++  lassign $point px py
++  foreach channel $::edge_channels {
++    lassign $channel x0 y0 x1 y1 axis
++    if {$px < $x0 || $px > $x1 || $py < $y0 || $py > $y1} continue
++    if {$axis eq "vertical"} {
++      set y [expr {abs($oy - $y0) <= abs($oy - $y1) ? $y0 - 1.5 : $y1 + 1.5}]
++      return [list [expr {($x0 + $x1) / 2.0}] $y]
++    }
++    set x [expr {abs($ox - $x0) <= abs($ox - $x1) ? $x0 - 1.5 : $x1 + 1.5}]
++    return [list $x [expr {($y0 + $y1) / 2.0}]]
++  }
++  return $point
++}
 +
 +# Bring a leaf's driver to its registers where the leaf's wire would slow the edge
 +# The tree builder leaves a leaf's buffer at its H-tree branch point: in b0-top-3 the level-3 buffer of
@@ -54,6 +90,7 @@ Top tree stage of B0: a leaf whose wire would slow the clock edge gets its drive
 +  set median [list [expr {([lindex $xs $low] + [lindex $xs $high]) / 2.0}] \
 +    [expr {([lindex $ys $low] + [lindex $ys $high]) / 2.0}]]
 +  set origin [iterm_point $driver]
++  set median [channel_exit $origin $median]
 +  if {[point_distance $origin $median] <= 5} {
 +    puts [format "cts: leaf %s at %.1f ps with M3's RC, its driver already at its sinks" [$net getName] $slew]
 +    continue
@@ -75,3 +112,11 @@ Top tree stage of B0: a leaf whose wire would slow the clock edge gets its drive
  set ::split_index 0
  set split_nets [lmap net [$block getNets] {expr {[tree_builder_net $net] ? $net : [continue]}}]
  set split_stages 0
+@@ -85,6 +188,7 @@
+       set sum_y [expr {$sum_y + $y}]
+     }
+     set centre [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
++    set centre [channel_exit $origin $centre]
+     set stages [expr {max(1, int(ceil([point_distance $origin $centre] / 40.0)))}]
+     set source $net
+     for {set stage 1} {$stage <= $stages} {incr stage} {
