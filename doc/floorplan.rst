@@ -359,6 +359,24 @@ reached 184 ps of slew at TT against the 60 ps limit. Every sink more than
 41 sinks behind 72 stages on clean-1's placement, with setup +10.2 ps at SS
 and hold +12.0 ps at FF after the tree stage (run b0-top-3).
 
+The global router gives the clock layers (M4 and up) only to clock nets that
+drive buffers; a leaf, which drives registers alone, is routed on the
+signal layers, mostly M2 and M3, whose resistance is about twice M5's, with
+which the tree stage estimates clock wires. The tree builder also leaves a
+leaf's buffer at its H-tree branch point. In b0-top-3 one export leaf's
+driver stood 28 um from the median of its 13 registers, and that leaf,
+80 um on M2 to M4, failed the 60 ps clock slew at TT with 69.0 ps. The tree
+stage therefore times the leaves once with M3's wire RC, and a leaf over
+40 ps at SS so timed gets its driver at the median of its registers (six
+drivers, 14 to 28 um, on clean-1's placement; run b0-top-4). Neither a
+moved driver nor a split stage stands in one of the channels under 5 um
+between a partition and the die's edge, such as the 3.7 um between the
+die's west edge and the front end: the clock layers' tracks there are
+taken, and a clock net between two stages in that channel was globally
+routed 290 um round the front end (b0-top-4, stopped). Such a point moves
+to just outside the channel's end nearest its driver, and the leaf below
+it runs along the channel on the signal layers.
+
 Partition budgets
 -----------------
 

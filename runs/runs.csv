@@ -111,3 +111,7 @@ b0-top-3,aca_top-b0,cts,10.2,0.0,12.0,,,41269,
 b0-top-3,aca_top-b0,grt,0.6,0.0,12.0,0,,41292,
 b0-top-3,aca_top-b0,route,-26.7,-82.8,6.8,0,0,,
 b0-top-3,aca_top-b0,final,1.7,0.0,4.6,0,0,41292,
+b0-top-4,aca_top-b0,cts,10.5,0.0,12.0,,,41265,
+b0-top-4,aca_top-b0,grt-stopped,-157.2,,,,,,
+b0-top-5,aca_top-b0,cts,10.5,0.0,12.0,,,41264,
+b0-top-5,aca_top-b0,grt,6.0,0.0,12.0,0,,41292,
