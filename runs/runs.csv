@@ -115,3 +115,5 @@ b0-top-4,aca_top-b0,cts,10.5,0.0,12.0,,,41265,
 b0-top-4,aca_top-b0,grt-stopped,-157.2,,,,,,
 b0-top-5,aca_top-b0,cts,10.5,0.0,12.0,,,41264,
 b0-top-5,aca_top-b0,grt,6.0,0.0,12.0,0,,41292,
+b0-top-5,aca_top-b0,route,-13.6,-33.6,7.7,0,0,,
+b0-top-5,aca_top-b0,final,2.5,0.0,5.7,0,0,41292,

@@ -43,18 +43,21 @@ make's sign-off runs with `--record` pass at the B0 tile (28 checks) and the
 B0 front end (29), and `--release` passes at both (30 each). The B0 front
 end fills 55.33% of A0's core. The B0 top is not signed off. Clean-1's B0 top
 failed `clocks` (184.4 ps of clock slew against 60 ps at TT on one gated
-leaf of `u_export`). Run b0-top-3 (`runs/b0-top-3.rst`) rebuilt it from the
-tree stage in the same clone at commit 51f042a, with the leaves clustered
-within 20 um and the tree builder's long clock wires split by buffer chains.
-Its make run with `--record` passes 29 checks, DRC, LVS, IR and timing among
-them (setup +1.7 ps at SS, hold +4.6 ps at FF), and fails `clocks` on
-another gated leaf: 69.0 ps at TT on 6 pins of `u_export.g_entry[44]`,
-whose leaf is routed mostly on M2 and M3 (72.9 ps at SS in the flow's own
-reading). A routed ECO that gave that leaf a copy of its driver beside its
-sinks was tried on a scratch copy of b0-top-3 and stopped: the detailed
-router re-routed every net and still held 544 markers after three passes. The
-miss stands in `signoff/pending` as `aca_top-b0:clocks:slew/*`, so a rerun
-of the B0 top's sign-off reads OPEN, not PASS. Release 1.0 is not named. B0's flat timing on b0-top-3 meets setup
+leaf of `u_export`), and run b0-top-3 (`runs/b0-top-3.rst`), rebuilt from
+the tree stage with the leaves clustered within 20 um and the tree
+builder's long clock wires split, failed it on another gated leaf: 69.0 ps
+on 6 pins of `u_export.g_entry[44]`, a leaf routed 80 um on M2 to M4 from a
+driver 28 um from its registers. The global router gives the clock layers
+only to clock nets that drive buffers, so a leaf runs on the signal layers.
+Run b0-top-5 (`runs/b0-top-5.rst`), rebuilt from the tree stage in the same
+clone at commit d134dff, moves the driver of each leaf that reads over
+40 ps at SS with M3's wire RC to the median of its registers, and keeps its
+clock stages out of the narrow channels between a partition and the die's
+edge (run b0-top-4 was stopped at global route on such a channel). It
+routes with no marker and ends at setup +2.5 ps at SS and hold +5.7 ps at
+FF; on the flow's SPEF no register clock pin reads over 50 ps at TT. The
+clock-slew row left `signoff/pending` for its sign-off run, whose result
+this README does not hold yet. Release 1.0 is not named. B0's flat timing on b0-top-3 meets setup
 (+1.7 ps), hold (+4.6 ps), slew and load in all four sessions, and every
 boundary at FF, and fails the boundary spread at SS: the front end 46.5 ps,
 `u_tile1` 31.5 ps and `u_tile3` 30.6 ps against 30 ps (clean-1: 57.9 ps and
