@@ -65,3 +65,63 @@ level-3 buffers of ``u_export.g_entry[36]``'s gated tree (73.8 ps on 5
 pins) and the root's delay stage (64.3 ps). Those pins are buffer inputs,
 which the sign-off's slew check does not count: in b0-top-3 the root's delay
 stage read 66.8 ps at TT and was not among its 6 pins over 60 ps.
+
+Flat timing
+-----------
+
+``make flat-timing`` in B0's copy of the tree, on this build:
+
+.. code-block:: text
+
+   flat: func SS setup 2.3 ps (tns 0.0) hold 22.9 ps (tns 0.0), 1 boundaries over 30 ps, 0 limit violations
+   flat: func FF setup 131.6 ps (tns 0.0) hold 5.2 ps (tns 0.0), 0 boundaries over 30 ps, 0 limit violations
+   flat: shift SS setup 3936.9 ps (tns 0.0) hold 22.9 ps (tns 0.0), 1 boundaries over 30 ps, 0 limit violations
+   flat: shift FF setup 4294.9 ps (tns 0.0) hold 5.2 ps (tns 0.0), 0 boundaries over 30 ps, 0 limit violations
+
+   partition   clock    registers earliest_ps  latest_ps  inside_ps outside_ps  skew_ps     (func, SS)
+   u_frontend  core_clk   1423      419.8      462.4      437.9      438.0     42.6
+   u_tile0     core_clk    252      422.7      448.4      431.2      437.0     25.7
+   u_tile1     core_clk    253      422.8      452.2      431.2      438.9     29.4
+   u_tile2     core_clk    253      426.5      452.2      435.0      438.3     25.7
+   u_tile3     core_clk    253      419.8      447.4      428.2      438.7     27.7
+   u_frontend  earliest u_tile3/address3[5]$_DFF_P_/CLK (outside), latest u_export.skid_data[56]$_DFFE_PP_/CLK (outside)
+
+Against b0-top-3 the front end's spread fell from 46.5 to 42.6 ps, and
+``u_tile1`` (31.5) and ``u_tile3`` (30.6) now pass; the front end's
+boundary still fails at SS, in both modes (row ``b0-flat-timing``).
+
+Own checks
+----------
+
+``make b0-own-checks`` on this build, after the sign-off run below had
+written its power tables: four-state passes at every level, the scan shift
+passes on all 13 chains with its self-test, the IR spread reads 0.42% on VDD
+and 0.38% on VSS (limit 2%), the SLVT share is 0.1% in the tile and 0.3% in
+the top (70 cells), and every self-test passes. Two fail, as on b0-top-3:
+the flat timing at SS (above) and the final check of the B0 front end,
+whose routed cells and SRAMs fill 67.3% of its core against the flow's
+bound of 62% (rows ``b0-flat-timing`` and
+``b0-frontend-final-utilization``). The front end's SLVT share is not
+reached after that failure in the same recipe.
+
+Sign-off
+--------
+
+Both runs were made in the clone at commit 57ad55a, on this build, with the
+clock-slew row taken out of ``signoff/pending``: the make's run with
+``--record`` (``make b0-signoff-run-aca_top``), which renewed the B0 top's
+rows of ``runs/signoff.csv``, and a ``--release`` run beside it with its own
+``--out``, 6 jobs each.
+
+.. code-block:: text
+
+   PASS  clocks       16 of 16 items passed, 1565 s
+   PASS  drc          3 of 3 items passed, 5864 s
+   figures: ... setup_slack_ns=0.003164 hold_slack_ns=0.005685 timed_endpoints=17588 ... power_mw=376.51
+   SIGNOFF PASS aca_top-b0: 30 passed; not applicable: antenna, rebuilt, faults, record      (--record)
+   SIGNOFF PASS aca_top-b0: 31 passed; not applicable: antenna, rebuilt, faults              (--release)
+
+One mutant survives, the front end's ``clear_count[5]`` inversion, as in A0
+and b0-top-3. The other five levels' ``--release`` runs are clean-1's; every
+input that their reports hash was compared with the clone's files at 57ad55a
+by script and found the same (34, 34, 44, 36 and 36 inputs).

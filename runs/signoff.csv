@@ -78,16 +78,16 @@ aca_top,wire_length_um,158376
 aca_top-b0,bench_descriptors_per_cycle,1
 aca_top-b0,bench_return_latency_cycles,11
 aca_top-b0,bench_sweep_cycles,4631
-aca_top-b0,cell_area_um2,3211.36
+aca_top-b0,cell_area_um2,3211.19
 aca_top-b0,core_area_um2,66612.9
 aca_top-b0,die_area_um2,68216
 aca_top-b0,excepted_endpoints,424
 aca_top-b0,exceptions,16
-aca_top-b0,hold_slack_ns,0.00459
+aca_top-b0,hold_slack_ns,0.005685
 aca_top-b0,max_delays_ns,10.8
 aca_top-b0,period_ns,0.8
-aca_top-b0,power_mw,376.507
-aca_top-b0,setup_slack_ns,0.001739
+aca_top-b0,power_mw,376.508
+aca_top-b0,setup_slack_ns,0.003164
 aca_top-b0,synth_cells,13568
 aca_top-b0,timed_endpoints,17588
-aca_top-b0,wire_length_um,238114
+aca_top-b0,wire_length_um,238575

@@ -41,37 +41,46 @@ because its tree stage now moves registers off the tree's branch nets (it
 moved the one port register that b0-frontend-1 clocked 39 ps early). The
 make's sign-off runs with `--record` pass at the B0 tile (28 checks) and the
 B0 front end (29), and `--release` passes at both (30 each). The B0 front
-end fills 55.33% of A0's core. The B0 top is not signed off. Clean-1's B0 top
-failed `clocks` (184.4 ps of clock slew against 60 ps at TT on one gated
-leaf of `u_export`), and run b0-top-3 (`runs/b0-top-3.rst`), rebuilt from
-the tree stage with the leaves clustered within 20 um and the tree
-builder's long clock wires split, failed it on another gated leaf: 69.0 ps
-on 6 pins of `u_export.g_entry[44]`, a leaf routed 80 um on M2 to M4 from a
-driver 28 um from its registers. The global router gives the clock layers
+end fills 55.33% of A0's core. The B0 top gives `SIGNOFF PASS` at run
+b0-top-5 (`runs/b0-top-5.rst`), rebuilt from the tree stage in the same clone at commit d134dff: the make's run with
+`--record` passes 30 checks and `signoff run --release` passes 31, at commit
+57ad55a. Clean-1's B0 top had failed `clocks` (184.4 ps of clock slew
+against 60 ps at TT on one gated leaf of `u_export`), and b0-top-3
+(`runs/b0-top-3.rst`), with the leaves clustered within 20 um and the tree
+builder's long clock wires split, failed it on another gated leaf (69.0 ps on
+6 pins of `u_export.g_entry[44]`, a leaf routed 80 um on M2 to M4 from a
+driver 28 um from its registers). The global router gives the clock layers
 only to clock nets that drive buffers, so a leaf runs on the signal layers.
-Run b0-top-5 (`runs/b0-top-5.rst`), rebuilt from the tree stage in the same
-clone at commit d134dff, moves the driver of each leaf that reads over
-40 ps at SS with M3's wire RC to the median of its registers, and keeps its
-clock stages out of the narrow channels between a partition and the die's
-edge (run b0-top-4 was stopped at global route on such a channel). It
-routes with no marker and ends at setup +2.5 ps at SS and hold +5.7 ps at
-FF; on the flow's SPEF no register clock pin reads over 50 ps at TT. The
-clock-slew row left `signoff/pending` for its sign-off run, whose result
-this README does not hold yet. Release 1.0 is not named. B0's flat timing on b0-top-3 meets setup
-(+1.7 ps), hold (+4.6 ps), slew and load in all four sessions, and every
-boundary at FF, and fails the boundary spread at SS: the front end 46.5 ps,
-`u_tile1` 31.5 ps and `u_tile3` 30.6 ps against 30 ps (clean-1: 57.9 ps and
-30.2 ps). The B0 tile's own tree spreads its port registers over 25.6 ps,
-and the routed tile branches drift up to 9 ps against the tree stage's
-estimate. The B0 tile's logic fills 53.8% of A0's core against its 55%
-target. B0's own checks (`make b0-own-checks` on b0-top-3's build) pass
-four-state, the scan shift of 13 chains, IR spread (0.41% on VDD and 0.38%
+b0-top-5's tree stage moves the driver of each leaf that reads over 40 ps at
+SS with M3's wire RC to the median of its registers, and keeps its clock
+stages out of the narrow channels between a partition and the die's edge
+(run b0-top-4 was stopped at global route on such a channel). It routes with
+no marker and ends at setup +2.5 ps at SS and hold +5.7 ps at FF (shift
++8.9 ps); no register clock pin reads over 50 ps at TT on the flow's SPEF.
+
+Every level of both revisions gives `SIGNOFF PASS` with `--release`. The other
+five levels' release runs are clean-1's (`runs/clean-1.rst`), made after
+commit 5c32a3e: every input that their reports hash (databases, GDS, views,
+netlists, RTL, bench, SDCs) is byte for byte the same in the clone at
+57ad55a, and no sign-off configuration or locked limit has changed since
+5c32a3e. Release 1.0 is named on that ground (below). It was not made by one
+`make signoff` from an empty `build/`: clean-1 began empty, and its clone was
+brought forward to the B0 top's tree-stage patches, which redid only the B0
+top's stages from the tree on.
+
+B0 is not signed off as a design, because three of B0's own checks fail
+(`signoff/pending`). B0's flat timing on b0-top-5 meets setup (+2.3 ps at
+SS), hold (+5.2 ps at FF), slew and load in all four sessions, and every
+boundary at FF and every tile boundary at SS (25.7 to 29.4 ps), and fails the
+front end's boundary spread at SS: 42.6 ps against 30 ps in both modes (six
+builds have tried; b0-top-3: 46.5 ps). The B0 tile's logic fills 53.8% of
+A0's core against its 55% target. The B0 front end's routed cells and SRAMs
+fill 67.3% of the core against the flow's bound of 62%, which A0's front end
+meets at 61.2%. B0's own checks on b0-top-5's build (`make b0-own-checks`) pass
+four-state, the scan shift of 13 chains, IR spread (0.42% on VDD and 0.38%
 on VSS), the SLVT share of the tile (0.1%) and the top (0.3%) and every
-self-test. They fail the flat timing (above) and the final check of the B0
-front end: its routed cells and SRAMs fill 67.3% of the core against the
-flow's bound of 62%, which A0's front end meets at 61.2%. The front end's
-SLVT share is not reached after that failure in the same recipe (clean-1's
-front end took 15 cells to SLVT). These three items stay in `signoff/pending` too.
+self-test, and fail the flat timing and the B0 front end's final check
+(above); the front end's SLVT share is not reached after that failure.
 
 Continuous integration (`bash .ci/run`) passed on the landing of commit
 39b36ca in 17 minutes (1,036 s); a fresh clone at commit efd122d took 31
@@ -104,10 +113,10 @@ clock-pin slew is judged by the sign-off's own clock check alone.
 | Coverage | 90% of lines and branches | 100% of 758 lines, 98.8% of 321 branches | `make function` at commit f1e0fd5 | met |
 | Mutants, top-level draw | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | `make function` at commit f1e0fd5 | met, two survivors listed below |
 | Mutants, tile draw | 26 of 30, 14 of 20 in control | 30 of 30, 16 of 20 | tile-route-3 | met |
-| Sign-off | `SIGNOFF PASS` at every level | A0 from one clean rebuild: the make's `--record` runs pass at the tile (27 checks), front end (28) and top (29), and `--release` at each (29, 29, 30). B0: tile and front end pass (28 and 29; `--release` 30 each); the B0 top fails on `clocks` alone (b0-top-3: 29 passed, slew 69.0 ps against 60 at TT on 6 pins of one gated leaf; clean-1: 184.4 ps on 24 pins) | clean-1 at 5c32a3e; b0-top-3 at 51f042a | met for A0; open for the B0 top |
+| Sign-off | `SIGNOFF PASS` at every level | A0 from one clean rebuild: the make's `--record` runs pass at the tile (27 checks), front end (28) and top (29), and `--release` at each (29, 29, 30). B0: the tile and front end pass (28 and 29; `--release` 30 each), and the B0 top passes at b0-top-5 (30 with `--record`, 31 with `--release`) | clean-1 at 5c32a3e; b0-top-5 at 57ad55a | met at every level of both revisions |
 | Four-state reset check | no control output unknown after reset | none at any level; self-test fails as it should | `make four-state` at commit dbc241a | met |
 | Scan shift simulation | every chain flushes | tile 4 chains (574, 574, 574, 572), front end 4 chains (546, 546, 546, 545), top 5 chains (3,753, 3,753, 3,753, 3,742, 82 with the partitions' flops); self-test catches all three broken copies | `make scan-shift` on the final netlists of top-route-8 and of clean-1's A0 build | met |
-| Flat timing across the levels | setup at SS, hold at SS and FF, both modes, slew and load, boundaries within 30 ps | A0: all four sessions pass. B0: setup (+1.7 ps), hold (+4.6 ps), slew and load pass in all four, every boundary passes at FF; at SS the front end reads 46.5 ps, `u_tile1` 31.5 ps and `u_tile3` 30.6 ps, the others 25.7 and 28.2 ps | `make own-checks` on clean-1's A0 build; `make flat-timing` on b0-top-3's B0 build | met for A0, open for B0 |
+| Flat timing across the levels | setup at SS, hold at SS and FF, both modes, slew and load, boundaries within 30 ps | A0: all four sessions pass. B0: setup (+2.3 ps), hold (+5.2 ps), slew and load pass in all four, every boundary passes at FF and every tile boundary at SS (25.7 to 29.4 ps); the front end reads 42.6 ps at SS in both modes | `make own-checks` on clean-1's A0 build; `make flat-timing` on b0-top-5's B0 build | met for A0, open for B0 |
 | B0 utilization of A0's outline | 55% (the check allows 0.5 points) | tile 53.81%, front end 55.33% (synthesis) | the utilization step of clean-1's B0 sign-off runs | met at the front end; open at the tile, whose B0 logic fills 1.2 points less, and no logic is added to reach a size. The script fails only above the band and prints the shortfall below it |
 | B0 final utilization of the partitions | the flow's bound of 62% of the core | tile 59.0%, front end 67.3% (cells and SRAMs of the routed database) | `make b0-own-checks` on clean-1's B0 build | met at the tile; open at the front end |
 
@@ -117,10 +126,10 @@ from the scripts of commit af0d322 and built from the tree stage on with those
 of commit 4ac0036 (`runs/top-route-8.rst`). Clean-1 rebuilt all three from
 commit 5c32a3e to the same databases, and its sign-off runs renewed the
 partitions' rows of `runs/signoff.csv`. B0's partition figures come from
-clean-1, and its top's and flat figures from b0-top-3, whose `--record` run
-renewed the B0 top's rows of `runs/signoff.csv` although it failed
-(`runs/b0-top-3.rst`). Run records are in `runs/`. `runs/aca_top_b0_routed.png`
-shows b0-top-3's GDS, drawn by `flow/layout_image.py` in its image stage.
+clean-1, and its top's and flat figures from b0-top-5, whose `--record` run
+at commit 57ad55a renewed the B0 top's rows of `runs/signoff.csv`
+(`runs/b0-top-5.rst`). Run records are in `runs/`. `runs/aca_top_b0_routed.png`
+shows b0-top-5's GDS, drawn by `flow/layout_image.py` in its image stage.
 
 `BUCKETS_PER_WORD` is 8, the largest accepted value, because the first
 synthesis came to 79,208 cells in all, below the planned 117,000, and the
@@ -146,18 +155,6 @@ Open items:
 - The B0 front end's routed cells and SRAMs fill 67.3% of the core, over the
   flow's bound of 62%, so its final check fails. Its synthesized netlist fills
   55.33%, and repair and the tree stage add the rest.
-- The B0 top fails its sign-off on clock slew at one gated leaf of
-  `u_export` (b0-top-3: 69.0 ps against 60 ps at TT on 6 pins; see Status).
-  The export entries' gated registers lie over the whole register file, and
-  their leaves route mostly on M2 and M3. The flow sets no slew limit on
-  clock nets, so no stage reports it. b0-top-3's tree-stage change and a
-  routed ECO on a scratch copy have missed it, and an SLVT swap of the leaf's
-  drivers reads 70.4 ps at SS (row `aca_top-b0:clocks:slew/*` in
-  `signoff/pending`; `runs/b0-top-3.rst`).
-  A next attempt could bound the clock leaves' wire at the tree stage by their
-  routed layers (M2 and M3, not the M5 that the estimate assumes), or route
-  the clock nets first with a lower layer limit of M4 at the leaves. Release
-  1.0 is not named until every level of both revisions passes.
 - Top detailed routing takes 1.5 to 2.2 hours at 12 threads (five to seven
   passes, 5,400 to 6,700 markers in the first), most of them M2 and M3
   spacing in the top logic.
@@ -172,19 +169,19 @@ Open items:
   must give A0's counts at weight 128, so both keep it; B0's own rounding bits
   avoid it.
 - Revision B0: the flat timing of B0 fails on the boundary spread alone (row
-  `b0-flat-timing` in `signoff/pending`), at SS only. Five builds have tried:
-  b0-top-1, b0-top-2 (with pin buffers and a fanout bound), a post-route trim
-  by threshold-voltage swaps on scratch copies of b0-top-2, clean-1 (the
-  partitions' branch registers moved to leaves) and b0-top-3 (20 um leaves,
-  long clock wires split). The best, b0-top-3, reads the front end 46.5 ps,
-  `u_tile1` 31.5 ps and `u_tile3` 30.6 ps at SS, and every boundary within
-  27.2 ps at FF. Two causes remain (`runs/b0-top-3.rst`). The B0 tile's own
-  tree clocks its port registers over 25.6 ps at SS, from `address3[5]` to
-  the weight table, which leaves 4.4 ps for the branches, and the routed
-  tile branches drift up to 9 ps against the tree stage's estimate. The
-  front end's boundary ends at `u_export.skid_data`, on a slow branch of the
-  top's tree in the south-west corner of the top logic, 26.9 ps after the
-  boundary's mean. The B0 tile's
+  `b0-flat-timing` in `signoff/pending`), at SS only and now at the front
+  end alone. Six builds have tried: b0-top-1, b0-top-2 (with pin buffers and
+  a fanout bound), a post-route trim by threshold-voltage swaps on scratch
+  copies of b0-top-2, clean-1 (the partitions' branch registers moved to
+  leaves), b0-top-3 (20 um leaves, long clock wires split) and b0-top-5 (the
+  slow leaves' drivers at their registers). The best, b0-top-5, reads the
+  front end 42.6 ps at SS, the tiles 25.7 to 29.4 ps, and every boundary
+  within 30 ps at FF. The front end's boundary runs from `u_tile3`'s
+  `address3[5]` (419.8 ps) to `u_export.skid_data[56]` (462.4 ps), both
+  outside the front end, about a mean of 438 ps. The B0 tile's own tree
+  clocks its port registers over 25.6 ps at SS, from `address3[5]` to the
+  weight table, and the routed tile branches drift up to 9 ps against the
+  tree stage's estimate (`runs/b0-top-3.rst`). The B0 tile's
   logic fills 53.8% of A0's core against the 55% that the plan gives for the
   drop (the check allows 0.5 points), and no
   logic is added to reach a size. In the B0 bench's case of a weight write
@@ -194,7 +191,7 @@ Open items:
   slot in every 21 throughout ends in 5,402 cycles, but its write is performed
   before word 244 is swept. The specification does not promise that a sweep
   operation is taken at every idle slot, which both cases assume. Gate-level
-  simulation of B0 at the top passed in b0-top-3's sign-off (gatesim, 24
+  simulation of B0 at the top passed in b0-top-5's sign-off (gatesim, 24
   items). A0's own bench fails on B0 only where it reads `ID`, which B0
   changes; B0's bench expects the new value. One B0 mutant survives, the same
   `clear_count[5]` inversion as in A0.
