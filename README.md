@@ -63,7 +63,7 @@ five levels' release runs are clean-1's (`runs/clean-1.rst`), made after
 commit 5c32a3e: every input that their reports hash (databases, GDS, views,
 netlists, RTL, bench, SDCs) is byte for byte the same in the clone at
 57ad55a, and no sign-off configuration or locked limit has changed since
-5c32a3e. Release 1.0 is named on that ground (below). It was not made by one
+5c32a3e. Release 1.0 is named on that ground (see Release 1.0 below). It was not made by one
 `make signoff` from an empty `build/`: clean-1 began empty, and its clone was
 brought forward to the B0 top's tree-stage patches, which redid only the B0
 top's stages from the tree on.
@@ -134,6 +134,17 @@ shows b0-top-5's GDS, drawn by `flow/layout_image.py` in its image stage.
 `BUCKETS_PER_WORD` is 8, the largest accepted value, because the first
 synthesis came to 79,208 cells in all, below the planned 117,000, and the
 parameter can only lower it.
+
+### Release 1.0
+
+Release 1.0 is commit 6ef0477, tagged `1.0` in this repository. At that
+commit every level of both revisions gives `SIGNOFF PASS` with `--release`
+(A0's tile, front end and top and B0's tile and front end in clean-1, B0's
+top in b0-top-5 at 57ad55a, on the same inputs). Revision A0 is signed off,
+with its own checks passing. Revision B0 is not signed off as a design: its
+flat timing at SS (the front end's boundary, 42.6 ps against 30 ps), the B0
+front end's final utilization (67.3% against 62%) and the B0 tile's
+utilization (53.8% against 55%) stay open in `signoff/pending`.
 
 ### RTL freeze
 
