@@ -125,3 +125,10 @@ One mutant survives, the front end's ``clear_count[5]`` inversion, as in A0
 and b0-top-3. The other five levels' ``--release`` runs are clean-1's; every
 input that their reports hash was compared with the clone's files at 57ad55a
 by script and found the same (34, 34, 44, 36 and 36 inputs).
+
+Hand-off views
+--------------
+
+``make b0-handoff`` in the clone, after the build, wrote the timing views of
+b0-top-5's top at each corner (one session a corner) and the hand-off
+folders of the three B0 levels, and exited 0.
