@@ -82,7 +82,8 @@ on VSS), the SLVT share of the tile (0.1%) and the top (0.3%) and every
 self-test, and fail the flat timing and the B0 front end's final check
 (above); the front end's SLVT share is not reached after that failure.
 
-Continuous integration (`bash .ci/run`) passed on the landing of commit
+Continuous integration (`bash .ci/run`) passed in a fresh clone at commit
+30b8c6f with an empty HOME in 17 minutes, and on the landing of commit
 39b36ca in 17 minutes (1,036 s); a fresh clone at commit efd122d took 31
 minutes beside two top-level detailed routing runs (19 minutes alone at
 aeb05ad). The SDCs set no slew limit on clock paths, so the
