@@ -7,6 +7,9 @@ PARTITIONS := aca_tile aca_frontend
 LEVELS := $(PARTITIONS) aca_top
 
 OPENROAD := openroad -no_init -exit
+
+# Every tool run waits for its threads among the machine's 15 slots (scripts/threads.sh)
+gate := scripts/threads.sh
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 .PHONY: FORCE place check early
@@ -49,10 +52,12 @@ threads_aca_top := 8
 threads_aca_top_5_2_route := 12
 
 # Run one of the own OpenROAD stages, with its log under the level's folder
+stage_threads = $(or $(threads_$(1)_$(2)),$(threads_$(1)),$(THREADS))
 define stage
 	@mkdir -p $(BUILD)/$(1)/logs
 	@echo "$(1): $(2)"
-	@$(4) LEVEL=$(1) DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(or $(threads_$(1)_$(2)),$(threads_$(1)),$(THREADS)) BLOCKS="$(blocks_$(1))" \
+	@$(gate) $(call stage_threads,$(1),$(2)) env $(4) LEVEL=$(1) DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) \
+	  THREADS=$(call stage_threads,$(1),$(2)) BLOCKS="$(blocks_$(1))" \
 	  $(OPENROAD) $(3) > $(BUILD)/$(1)/logs/$(2).log 2>&1 \
 	  || { tail -30 $(BUILD)/$(1)/logs/$(2).log; exit 1; }
 endef
@@ -65,7 +70,7 @@ $(BUILD)/$(1)/1_synth.digest: FORCE
 $(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/1_synth.digest
 	@echo "$(1): synthesis"
 	@mkdir -p $(BUILD)/$(1)/logs
-	@$$(MAKE) -C $$(FLOW_HOME) --no-print-directory DESIGN_CONFIG=$$(CURDIR)/flow/synth/$(1).mk \
+	@$(gate) 1 $$(MAKE) -C $$(FLOW_HOME) --no-print-directory DESIGN_CONFIG=$$(CURDIR)/flow/synth/$(1).mk \
 	  PROJECT_ROOT=$$(CURDIR) WORK_HOME=$$(CURDIR)/$(BUILD)/$(1)/orfs NUM_CORES=$$(THREADS) \
 	  DONT_USE_CELLS="$(DONT_USE)" clean_synth $(CURDIR)/$(BUILD)/$(1)/orfs/results/asap7/$(1)/base/1_2_yosys.v > $(BUILD)/$(1)/logs/1_synth.log 2>&1 \
 	  || { tail -30 $(BUILD)/$(1)/logs/1_synth.log; exit 1; }
@@ -191,48 +196,116 @@ ci:
 	@echo "ci: done"
 
 # Every level of both revisions from a clean checkout to GDS, then the sign-off runs and the own checks
-# B0 follows only A0's floorplans, so each B0 level is built beside its A0 level. The tops start once the
-# partitions' final views exist, and the partitions' sign-off runs go beside the tops' back ends. Every check
-# runs, and any failure fails the target at the end.
-SIGNOFF_PARALLEL ?= 4
+# Each step of the release starts as soon as what it reads exists, and its tools wait for their threads in the
+# machine's slots. A level's views are written by a new make once its final database exists, since the view
+# rules choose their source when the Makefile is read. Steps that run make in the same tree at once never share
+# a level. Every check runs, and any failure fails the target at the end. build/release.log gives each step's
+# start and end.
+RELEASE_JOBS ?= 16
 own_checks := four-state scan-shift scan-shift-self-test flat-timing flat-timing-self-test vt-share-self-test ir-spread \
   ir-spread-self-test \
   $(foreach level,$(LEVELS),check-final-$(level))
+own_checks_routed := $(filter-out ir-spread ir-spread-self-test,$(own_checks))
 signoff_run_targets := $(foreach level,$(LEVELS),signoff-run-$(level))
-.PHONY: own-checks $(signoff_run_targets)
+.PHONY: own-checks own-checks-routed $(signoff_run_targets)
 
 signoff:
-	@status=0; \
-	$(MAKE) --no-print-directory -k -j $(SIGNOFF_PARALLEL) final-aca_tile final-aca_frontend synth-aca_top b0-partitions \
-	  || status=1; \
-	$(MAKE) --no-print-directory -k abstract-aca_tile abstract-aca_frontend || status=1; \
-	$(MAKE) --no-print-directory -k -j $(SIGNOFF_PARALLEL) final-aca_top b0-top signoff-run-partitions \
-	  b0-signoff-run-partitions || status=1; \
-	$(MAKE) --no-print-directory -k -j $(SIGNOFF_PARALLEL) handoff b0-handoff signoff-run-aca_top b0-signoff-run-aca_top \
-	  || status=1; \
-	$(MAKE) --no-print-directory -k own-checks b0-own-checks || status=1; \
-	exit $$status
+	@mkdir -p $(BUILD)
+	@echo "$$(date '+%F %T') start at $$(git rev-parse --short HEAD)" >> $(BUILD)/release.log
+	@$(MAKE) --no-print-directory -k -j $(RELEASE_JOBS) release; status=$$?; \
+	  echo "$$(date '+%F %T') end, status $$status" >> $(BUILD)/release.log; exit $$status
+
+# Mark a release step's start and end in build/release.log
+release_step = echo "$$(date '+%F %T') $(1) $@" >> $(BUILD)/release.log
+
+release_steps := release-a0-views release-a0-top release-a0-handoff release-a0-checks release-a0-ir \
+  $(foreach level,$(LEVELS),release-a0-signoff-$(level)) \
+  release-b0-tile release-b0-frontend release-b0-top-synth release-b0-top release-b0-handoff release-b0-checks \
+  release-b0-ir $(foreach level,$(LEVELS),release-b0-signoff-$(level))
+.PHONY: release $(release_steps)
+
+release: release-a0-checks release-a0-ir release-b0-checks release-b0-ir \
+  $(foreach level,$(LEVELS),release-a0-signoff-$(level) release-b0-signoff-$(level))
+
+# Revision A0
+release-a0-views: final-aca_tile final-aca_frontend synth-aca_top
+	@$(call release_step,start)
+	@$(MAKE) --no-print-directory -j1 abstract-aca_tile abstract-aca_frontend floorplan-aca_top
+	@$(call release_step,end)
+
+release-a0-top: release-a0-views
+	@$(call release_step,start)
+	@$(MAKE) --no-print-directory -j1 final-aca_top abstract-aca_top
+	@$(call release_step,end)
+
+release-a0-handoff: release-a0-top
+	@$(MAKE) --no-print-directory -j1 handoff
+
+release-a0-checks: release-a0-handoff
+	@$(call release_step,start)
+	@$(MAKE) --no-print-directory -j1 -k own-checks-routed
+	@$(call release_step,end)
+
+release-a0-ir: release-a0-signoff-aca_top
+	@$(MAKE) --no-print-directory -j1 -k ir-spread ir-spread-self-test
+
+release-a0-signoff-aca_tile release-a0-signoff-aca_frontend: release-a0-signoff-%: release-a0-views
+	@$(call release_step,start)
+	@$(MAKE) --no-print-directory -j1 signoff-run-$*
+	@$(call release_step,end)
+
+release-a0-signoff-aca_top: release-a0-top
+	@$(call release_step,start)
+	@$(MAKE) --no-print-directory -j1 signoff-run-aca_top
+	@$(call release_step,end)
+
+# Revision B0, in its own tree
+release-b0-tile: floorplan-aca_tile b0-src
+release-b0-frontend: floorplan-aca_frontend b0-src
+release-b0-tile release-b0-frontend: release-b0-%:
+	@$(call release_step,start)
+	@$(b0_make) -j1 final-aca_$*
+	@$(b0_make) -j1 abstract-aca_$*
+	@$(call release_step,end)
+
+release-b0-top-synth: b0-src
+	@$(b0_make) -j1 synth-aca_top
+
+release-b0-top: release-b0-tile release-b0-frontend release-b0-top-synth release-a0-views
+	@$(call release_step,start)
+	@$(b0_make) -j1 final-aca_top abstract-aca_top
+	@$(call release_step,end)
+
+release-b0-handoff: release-b0-top
+	@$(b0_make) -j1 handoff
+
+release-b0-checks: release-b0-handoff
+	@$(call release_step,start)
+	@$(b0_make) -j1 -k own-checks-routed SIGNOFF_OUT=$(abspath $(b0_dir)/signoff)
+	@$(call release_step,end)
+
+release-b0-ir: release-b0-signoff-aca_top
+	@$(b0_make) -j1 -k ir-spread ir-spread-self-test SIGNOFF_OUT=$(abspath $(b0_dir)/signoff)
+
+release-b0-signoff-aca_tile release-b0-signoff-aca_frontend: release-b0-signoff-aca_%: release-b0-%
+	@$(call release_step,start)
+	@$(MAKE) --no-print-directory -j1 b0-signoff-run-aca_$*
+	@$(call release_step,end)
+
+release-b0-signoff-aca_top: release-b0-top
+	@$(call release_step,start)
+	@$(MAKE) --no-print-directory -j1 b0-signoff-run-aca_top
+	@$(call release_step,end)
 
 # Sign-off run of one level on its final database, built before
 # SIGNOFF_RECORD=--record writes the figures of a release run into runs/signoff.csv
 SIGNOFF_RECORD ?=
 $(signoff_run_targets): signoff-run-%:
-	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/$*
-
-# The partitions' sign-off runs one after the other, so that they hold one job beside the tops' back ends
-# Given a job each, they took every job of the tops' phase and held the tops back for the length of a run.
-.PHONY: signoff-run-partitions b0-signoff-run-partitions
-signoff-run-partitions:
-	@status=0; \
-	for level in $(PARTITIONS); do $(MAKE) --no-print-directory signoff-run-$$level || status=1; done; \
-	exit $$status
-
-b0-signoff-run-partitions:
-	@status=0; \
-	for level in $(PARTITIONS); do $(MAKE) --no-print-directory b0-signoff-run-$$level || status=1; done; \
-	exit $$status
+	$(gate) $(SIGNOFF_JOBS) signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/$*
 
 own-checks: $(own_checks)
+
+own-checks-routed: $(own_checks_routed)
 
 # Static drop of the top grid with each partition's current spread over its pin shapes, at the sign-off's power
 # The sign-off draws a partition's current at the centre of each of its pin straps (see signoff/pending)

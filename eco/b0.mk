@@ -32,10 +32,8 @@ b0_make = $(MAKE) -C $(b0_src) --no-print-directory BUILD=build THREADS=$(THREAD
 # Digest the committed tree, the own files and the patches, and touch the digest only when it changes
 $(b0_dir)/src.digest: FORCE
 	@mkdir -p $(@D)
-	@git rev-parse $(addprefix HEAD:,$(b0_tree)) > $@.list
-	@sha256sum eco/b0.mk eco/b0/design_json.py $(b0_overlay) $(b0_patches) >> $@.list
-	@sha256sum < $@.list > $@.new
-	@rm $@.list
+	@{ git rev-parse $(addprefix HEAD:,$(b0_tree)); sha256sum eco/b0.mk eco/b0/design_json.py $(b0_overlay) $(b0_patches); } \
+	  | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "b0: sources or patches changed"; fi
 	@git diff --quiet HEAD -- $(b0_tree) || echo "b0: note: uncommitted changes to A0's tree are not in B0"
 
@@ -87,8 +85,8 @@ b0-own-checks: b0-src
 
 # Utilization of the synthesized partition in A0's core outline
 b0_utilization = mkdir -p $(b0_dir)/build/$(1)/logs && \
-  { FLOW_HOME=$(FLOW_HOME) LEVEL=$(1) ODB=$(A0_ODB_$(1)) NETLIST=$(b0_dir)/build/$(1)/1_synth.v \
-    TARGET_PCT=$(B0_UTILIZATION_PCT) TOLERANCE_PCT=$(B0_UTILIZATION_TOLERANCE_PCT) \
+  { $(gate) 1 env FLOW_HOME=$(FLOW_HOME) LEVEL=$(1) ODB=$(A0_ODB_$(1)) NETLIST=$(b0_dir)/build/$(1)/1_synth.v \
+    TARGET_PCT=$(B0_UTILIZATION_PCT) TOLERANCE_PCT=$(B0_UTILIZATION_TOLERANCE_PCT) PENDING=signoff/pending \
     $(OPENROAD) scripts/b0_utilization.tcl > $(b0_dir)/build/$(1)/logs/b0_utilization.log 2>&1 \
     || { tail -20 $(b0_dir)/build/$(1)/logs/b0_utilization.log; false; }; } && \
   grep '^b0_utilization' $(b0_dir)/build/$(1)/logs/b0_utilization.log
@@ -130,7 +128,7 @@ b0_signoff_run_targets := $(foreach level,$(b0_levels),b0-signoff-run-$(level))
 
 $(b0_signoff_run_targets): b0-signoff-run-%:
 	@status=0; \
-	signoff run signoff/b0/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(b0_dir)/signoff/$* || status=1; \
+	$(gate) $(SIGNOFF_JOBS) signoff run signoff/b0/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(b0_dir)/signoff/$* || status=1; \
 	$(if $(filter $*,$(b0_partitions)),$(call b0_utilization,$*) || status=1;) \
 	exit $$status
 

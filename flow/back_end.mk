@@ -15,7 +15,7 @@ block_gds = $(foreach block,$(blocks_$(1)),$(BUILD)/$(block)/6_final.gds)
 define klayout_step
 	@mkdir -p $(BUILD)/$(1)/logs
 	@echo "$(1): $(2)"
-	@$(3) > $(BUILD)/$(1)/logs/$(2).log 2>&1 || { tail -30 $(BUILD)/$(1)/logs/$(2).log; exit 1; }
+	@$(gate) 1 $(3) > $(BUILD)/$(1)/logs/$(2).log 2>&1 || { tail -30 $(BUILD)/$(1)/logs/$(2).log; exit 1; }
 endef
 
 cts_script_aca_top := flow/cts_top.tcl

@@ -54,12 +54,29 @@ puts [format "b0_utilization: %s %d cells %.1f um2, %d SRAMs %.1f um2, A0 core %
   $level $cells $cell_area $srams $sram_area $core_area]
 puts [format "b0_utilization: %s %.2f%%, target %.1f%% +/- %.1f points" $level $utilization $target $tolerance]
 
-# Fail above the band, and say where the figure lies
-if {$utilization > $target + $tolerance} {
-  puts [format "b0_utilization: FAIL, %s is above %.1f%%" $level [expr {$target + $tolerance}]]
-  exit 1
-} elseif {$utilization < $target - $tolerance} {
-  puts [format "b0_utilization: pass, %s is below the band by %.2f points" $level [expr {$target - $tolerance - $utilization}]]
-} else {
+# Judge the figure against the band
+# A miss is open only while signoff/pending lists it, as the sign-off treats its own pending items.
+set offset [expr {$utilization > $target + $tolerance ? $utilization - $target - $tolerance :
+  ($utilization < $target - $tolerance ? $utilization - $target + $tolerance : 0.0)}]
+if {$offset == 0.0} {
   puts "b0_utilization: pass, $level is within the band"
+  exit 0
 }
+puts [format "b0_utilization: MISS, %s is %.2f points %s the band" $level [expr {abs($offset)}] \
+  [expr {$offset > 0 ? "above" : "below"}]]
+set listed 0
+if {[info exists ::env(PENDING)]} {
+  set channel [open $::env(PENDING)]
+  foreach line [split [read $channel] "\n"] {
+    if {[lindex [split [string trim $line]] 0] eq "b0-utilization"} {
+      set listed 1
+    }
+  }
+  close $channel
+}
+if {$listed} {
+  puts "b0_utilization: OPEN, the miss is listed in $::env(PENDING) as b0-utilization"
+  exit 0
+}
+puts "b0_utilization: FAIL, the miss is not listed as pending"
+exit 1
