@@ -554,6 +554,207 @@ bound. The top also holds the tiles' ``upd_op[2]`` pins at 0 by case analysis
 in both modes, because revision A0 issues no operation above 3 and the front end
 ties that output low.
 
+Revision B0 back end
+--------------------
+
+Revision B0 keeps A0's outlines, pins and placement density. Its drop fills
+55% of A0's core at synthesis where A0's frozen RTL filled 51%, and B0 keeps
+A0's allowance of 11 points for scan replacement, the clock tree and repair
+(51% to the 62% bound of A0's check). The B0 partitions' final check
+therefore fails above 66% (``max_utilization`` in B0's settings). It is met
+by recovering repair area, never by a looser placement density or by moving
+logic out of a partition.
+
+Scan chain order
+~~~~~~~~~~~~~~~~
+
+Placement stitches each chain along a snake of 10 um bands before the clock
+tree exists, so about two links in three join flops on different leaves. The
+launch and capture clocks of such a link share only the branch above both
+leaves, and the derates on the rest of both clock paths take 5 to 10 ps of
+its hold slack at FF. On A0's tile at the tree stage, 618 of 1,444 links
+between leaves were short of the hold repair's 12 ps margin, and none of 802
+links within a leaf. B0's tree stage (``scan_order.tcl``, after the tree is
+built) keeps each chain's flops, head and tail, and orders the flops between
+them leaf by leaf, each leaf in nearest-neighbour order. A synchronizer's
+second stage stays right behind its first stage.
+
+.. list-table:: Links between leaves and hold buffers at the tree stage
+   :header-rows: 1
+
+   * - Level
+     - Links between leaves
+     - Chain wire (um)
+     - Hold buffers
+   * - A0 tile, A0 flow with the new order (scratch)
+     - 1,476 to 161
+     - 7,591 to 4,485
+     - 779 to 216
+   * - B0 tile
+     - 1,835 to 194
+     - 8,297 to 5,640
+     - 1,105 to 234
+   * - B0 front end
+     - 1,608 to 260
+     - 8,967 to 5,807
+     - 1,605 to 1,276
+   * - B0 top
+     - 3,239 to 658 (A0 top, scratch, placed views)
+     - 11,951 to 15,098
+     - see below
+
+The chain wire is the sum of the Manhattan distances between linked flops.
+
+Hold cells
+~~~~~~~~~~
+
+The platform's dont-use list takes the kit's hold cells HB1xp67 to HB4xp67
+out with the other weak cells. An HB4xp67 holds a light load back about twice
+as long as a BUFx2 at 1.4 times its area. Most of the front end's remaining
+hold buffers sit at the SRAM inputs, whose Liberty gives a 50 ps hold at
+every corner, and on the descriptor inputs, which the top times from 0 ps
+after the mean clock arrival. There an HB4xp67 takes the place of two or
+three buffers: at the B0 front end's tree stage 500 hold cells and 20
+buffers replaced 1,276 buffers. A level whose settings name ``hold_cells``
+repairs hold with the hold cells first and then with buffers, since the
+hold cells alone left some scan chain heads short (RSZ-0064). In the B0 tile
+the hold cells stopped at +3.2 ps at FF where buffers alone reach +8.7 ps,
+on links into the weight table's gated registers, so the tile repairs with
+buffers only.
+
+Where the area goes
+~~~~~~~~~~~~~~~~~~~
+
+The table gives each level's cell area by origin, from the power grid stage
+to the final database, in um2. ``scripts/area_classes.tcl`` reads the saved
+stage databases and tells the origin from the instance names and from the
+master changes between stages (``ODBS`` lists the databases in flow order).
+Resizing counts under setup repair, including the few resizes of
+``repair_design``. Fill and decap are left out, and the utilization is that
+of the final check (cells and SRAMs over the core).
+
+.. list-table:: Cell area by origin, revisions A0 and B0, um2
+   :header-rows: 1
+
+   * - Origin
+     - A0 tile
+     - B0 tile
+     - A0 front end
+     - B0 front end
+   * - logic from synthesis, after placement's buffer removal
+     - 1,769.6
+     - 1,977.4
+     - 1,683.1
+     - 1,887.1
+   * - scan replacement
+     - 167.2
+     - 191.7
+     - 159.1
+     - 185.5
+   * - pin buffers
+     - 14.8
+     - 14.4
+     - 74.0
+     - 70.8
+   * - design repair (slew, load, fanout)
+     - 117.5
+     - 114.5
+     - 86.3
+     - 106.6
+   * - setup repair (buffers and upsizing)
+     - 15.9
+     - 11.7
+     - 56.7
+     - 55.6
+   * - hold buffers (count)
+     - 62.4 (856)
+     - 22.1 (303)
+     - 105.2 (1,443)
+     - 56.0 (558)
+   * - clock tree
+     - 30.8
+     - 48.9
+     - 39.7
+     - 67.6
+   * - swap ECO (cells to SLVT, no area)
+     - 0
+     - 27
+     - 6
+     - 17
+   * - taps and ties
+     - 39.8
+     - 39.8
+     - 27.8
+     - 27.8
+   * - cells, final
+     - 2,218.1
+     - 2,420.5
+     - 2,231.9
+     - 2,457.1
+   * - utilization, synthesis to final
+     - 51.7% to 55.6%
+     - 54.3% to 58.1%
+     - 51.5% to 61.2%
+     - 55.9% to 65.8%
+
+The A0 figures come from A0's partitions rebuilt with release 1.0's scripts
+and thread counts on 2026-12-28, and the B0 figures from runs b0-tile-2 and
+b0-frontend-2. Their sameness with 1.0's databases byte for byte is judged by
+the release run, which had not run when this table was written. B0's clock tree is larger because the drop adds
+gated registers, and the clock gates' own trees (the tile's weight table and
+the front end's configuration classes) grow with them.
+
+Hold buffers by path
+~~~~~~~~~~~~~~~~~~~~
+
+``scripts/hold_paths.tcl`` follows each hold buffer of a database to its
+source and its sink. On the final databases:
+
+.. list-table:: Hold buffers of the final databases by path
+   :header-rows: 1
+
+   * - Source to sink
+     - A0 tile
+     - B0 tile
+     - A0 front end
+     - B0 front end
+   * - flop to scan input
+     - 712
+     - 127
+     - 245
+     - 123
+   * - input port to flop
+     - 91
+     - 100
+     - 579
+     - 167
+   * - flop to SRAM write data
+     - 0
+     - 0
+     - 493
+     - 177
+   * - flop to SRAM read address and enable
+     - 12
+     - 11
+     - about 20
+     - 0
+   * - input port to logic
+     - 0
+     - 0
+     - 51
+     - 37
+
+The links that keep buffers are no longer than the others (median 1.1 um in
+both B0 partitions), so distance does not make them short: the skew between
+two gated trees does. The remaining scan links join registers of different
+clock gates (the weight table's classes in the tile, the configuration
+classes in the front end), whose trees differ by 15 to 42 ps at FF. The
+input ports' buffers follow from the ports' minimum delay of 20 ps after the
+mean arrival (0 ps for the descriptor), against registers that the tree
+clocks up to 20 ps after the mean. The SRAM inputs need their 50 ps hold
+against an SRAM clock buffer that hangs above a leaf, 41 ps after the
+launching registers in the tile.
+
 Flow stages
 -----------
 
