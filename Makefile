@@ -406,6 +406,17 @@ four-state:
 four-state-tile-gates:
 	FLOW_HOME=$(FLOW_HOME) python3 scripts/four_state.py --level aca_tile --netlist $(BUILD)/aca_tile/6_final.v
 
+# Cell area by origin and hold buffers by path of a level's saved stages
+area_stages := 2_2_pdn 3_1_scan 3_2_place 4_1_cts 4_cts 5_1_grt 5_2_route 5_3_eco 6_final
+.PHONY: $(foreach level,$(LEVELS),area-$(level))
+
+$(foreach level,$(LEVELS),area-$(level)): area-%:
+	@LEVEL=$* ODBS="$(foreach stage,$(area_stages),$(BUILD)/$*/$(stage).odb)" $(gate) 1 $(OPENROAD) scripts/area_classes.tcl \
+	  > $(BUILD)/$*/reports/area_classes.txt 2>&1 || { tail -20 $(BUILD)/$*/reports/area_classes.txt; exit 1; }
+	@LEVEL=$* ODB=$(BUILD)/$*/6_final.odb $(gate) 1 $(OPENROAD) scripts/hold_paths.tcl \
+	  > $(BUILD)/$*/reports/hold_paths.txt 2>&1 || { tail -20 $(BUILD)/$*/reports/hold_paths.txt; exit 1; }
+	@echo "area-$*: $(BUILD)/$*/reports/area_classes.txt and hold_paths.txt"
+
 # Layout pictures of the placed or final databases
 images:
 	@for level in $(LEVELS); do \
