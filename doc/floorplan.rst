@@ -577,7 +577,12 @@ between leaves were short of the hold repair's 12 ps margin, and none of 802
 links within a leaf. B0's tree stage (``scan_order.tcl``, after the tree is
 built) keeps each chain's flops, head and tail, and orders the flops between
 them leaf by leaf, each leaf in nearest-neighbour order. A synchronizer's
-second stage stays right behind its first stage.
+second stage stays right behind its first stage. A chain's head and tail are
+registers at the level's scan ports, so the flat timing counts their clocks
+in the boundary's spread. Where placement made one of them a register on a
+clock gate's tree, which the tree clocks late (a tile head 19 ps after the
+boundary's mean in run b0-top-6), the nearest ungated register of the chain
+within 80 um takes its place.
 
 .. list-table:: Links between leaves and hold buffers at the tree stage
    :header-rows: 1
@@ -704,6 +709,13 @@ the release run, which had not run when this table was written. B0's clock tree 
 gated registers, and the clock gates' own trees (the tile's weight table and
 the front end's configuration classes) grow with them.
 
+The B0 top's own cells (run b0-top-6) come to 3,002.2 um2 without fill:
+1,937.8 from synthesis, 290.1 of scan replacement, 24.0 of pin buffers,
+384.4 of design repair (2,790 cells, most of them from the fanout bound of
+20), 3.7 of setup repair, 67.9 of hold buffers (932) and 171.7 of clock tree
+(941 cells). A0's top was not rebuilt on 2026-12-28, so its column waits for
+the release run.
+
 Hold buffers by path
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -754,6 +766,24 @@ mean arrival (0 ps for the descriptor), against registers that the tree
 clocks up to 20 ps after the mean. The SRAM inputs need their 50 ps hold
 against an SRAM clock buffer that hangs above a leaf, 41 ps after the
 launching registers in the tile.
+
+Port register spread
+~~~~~~~~~~~~~~~~~~~~
+
+The flat timing holds the registers on both sides of every partition
+boundary within 30 ps of each other at SS. That spread is shared three ways:
+10 ps for a partition's own port registers, 10 ps for the registers on the
+other side (the top's and the other partition's), and 10 ps for the error of
+the top's branch balance and the drift of the routed branches against the
+tree stage's estimate, which reached 9 ps in b0-top-3. The B0 tile's port
+registers, the weight table's chain head among them, must therefore lie
+within 10 ps of each other at SS on the routed tile. They do not yet: timed
+with M3's wire RC at the tree stage of b0-tile-2 they span 17.1 ps (229.7 to
+246.8 ps), and on b0-top-5's routed tile 25.6 ps. Moving the far ones onto
+leaves nearer the mean widened the span, because a leaf that takes ten more
+registers slows down, and leaves clustered within 20 um left it unchanged, so
+the tile's tree is not built to this budget and ``b0-flat-timing`` stays in
+``signoff/pending``.
 
 Flow stages
 -----------

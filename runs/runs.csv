@@ -117,3 +117,14 @@ b0-top-5,aca_top-b0,cts,10.5,0.0,12.0,,,41264,
 b0-top-5,aca_top-b0,grt,6.0,0.0,12.0,0,,41292,
 b0-top-5,aca_top-b0,route,-13.6,-33.6,7.7,0,0,,
 b0-top-5,aca_top-b0,final,2.5,0.0,5.7,0,0,41292,
+b0-tile-2,aca_tile-b0,cts,1.9,0.0,12.0,,,4665,
+b0-tile-2,aca_tile-b0,grt,0.3,0.0,9.2,0,,4668,
+b0-tile-2,aca_tile-b0,final,0.7,0.0,9.3,0,0,,
+b0-tile-2,aca_tile-b0,signoff,0.9,0.0,9.3,0,0,,
+b0-frontend-2,aca_frontend-b0,cts,-1.0,-1.8,12.0,,,3201,
+b0-frontend-2,aca_frontend-b0,grt,-3.6,-7.0,10.3,0,,3206,
+b0-frontend-2,aca_frontend-b0,final,1.0,0.0,5.2,0,0,,
+b0-frontend-2,aca_frontend-b0,signoff,0.8,0.0,5.2,0,0,,
+b0-top-6,aca_top-b0,cts,3.7,0.0,12.0,,,40957,
+b0-top-6,aca_top-b0,grt,6.1,0.0,12.0,0,,40960,
+b0-top-6,aca_top-b0,final,18.7,0.0,9.4,0,0,,

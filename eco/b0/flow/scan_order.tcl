@@ -71,6 +71,73 @@ proc remove_idle_buffers {net} {
   }
 }
 
+# Tell whether a flop's clock passes a clock gate on its way from the root
+proc gated_flop {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 30} {incr depth} {
+    if {$net eq "NULL" || [llength [$net getBTerms]]} {
+      return 0
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [[$driver getMaster] isBlock]} {
+      return 0
+    }
+    if {[$driver findITerm GCLK] ne "NULL"} {
+      return 1
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      return 0
+    }
+    set net [$input getNet]
+  }
+  return 0
+}
+
+# Find the pin that carries a chain's last output on to its scan port: the port itself or a buffer's input
+proc scan_out_link {net} {
+  foreach bterm [$net getBTerms] {
+    if {[string match scan_out* [$bterm getName]]} {
+      return [list $bterm $net]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || ![regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} continue
+    set output [[[$iterm getInst] findITerm Y] getNet]
+    if {$output ne "NULL" && [llength [scan_out_link $output]]} {
+      return [list $iterm $net]
+    }
+  }
+  return {}
+}
+
+# Choose an ungated flop of the chain within reach of a gated end
+# A chain's head and tail are registers on the partition's scan ports, so the flat timing counts their clocks
+# in the boundary's spread, and a clock gate's tree clocks them late (a tile head 19 ps after the boundary's
+# mean in b0-top-6).
+proc ungated_end {end candidates} {
+  if {![gated_flop $end]} {
+    return $end
+  }
+  set best $end
+  set best_distance 80.0
+  foreach inst $candidates {
+    if {[gated_flop $inst] || [string match *first_stage\$* [$inst getName]] ||
+      [regexp {(second_stage|data_out)\$} [$inst getName]]} continue
+    set distance [manhattan [flop_point $end] [flop_point $inst]]
+    if {$distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
 # Find each flop's successor on its chain, and the chain heads with their source nets
 set next {}
 set heads {}
@@ -105,8 +172,32 @@ foreach item $heads {
     lappend members [dict get $next [lindex $members end]]
   }
   set tail [lindex $members end]
+
+  # Move the chain's ends off the clock gates' trees
+  set source_net [[$head findITerm SI] getNet]
+  set new_head [ungated_end $head [lrange $members 1 end-1]]
+  set new_tail [ungated_end $tail [lsearch -all -inline -not -exact [lrange $members 1 end-1] $new_head]]
+  if {$new_tail ne $tail} {
+    set link [scan_out_link [[$tail findITerm QN] getNet]]
+    if {![llength $link]} {
+      error "scan_order: no scan output behind [$tail getName]"
+    }
+    set pin [lindex $link 0]
+    $pin disconnect
+    $pin connect [[$new_tail findITerm QN] getNet]
+    puts "scan_order: chain $chain_index ends at [$new_tail getName] in place of the gated [$tail getName]"
+  }
+  if {$new_head ne $head} {
+    set old_net [[$new_head findITerm SI] getNet]
+    [$new_head findITerm SI] disconnect
+    [$new_head findITerm SI] connect $source_net
+    remove_idle_buffers $old_net
+    puts "scan_order: chain $chain_index starts at [$new_head getName] in place of the gated [$head getName]"
+  }
+  set middle [lsearch -all -inline -not -exact [lsearch -all -inline -not -exact $members $new_head] $new_tail]
+  set head $new_head
+  set tail $new_tail
   set tail_net [[$tail findITerm QN] getNet]
-  set middle [lrange $members 1 end-1]
   set units {}
   for {set index 0} {$index < [llength $middle]} {incr index} {
     set inst [lindex $middle $index]
