@@ -74,7 +74,8 @@ never exceed the cores; it has not yet run end to end. A0's top was not
 rebuilt on 2026-12-28.
 
 Continuous integration (`bash .ci/run`) passed in a fresh clone at commit
-30b8c6f with an empty HOME in 17 minutes. The SDCs set no slew limit on clock
+8aa4c8a, the first with the thread slots, with an empty HOME in about 11
+minutes, beside the B0 top's sign-off run. The SDCs set no slew limit on clock
 paths, so the clock-pin slew is judged by the sign-off's own clock check
 alone.
 
@@ -119,7 +120,7 @@ partitions' rows of `runs/signoff.csv`. B0's partition figures come from
 clean-1, and its top's and flat figures from b0-top-5, whose `--record` run
 at commit 57ad55a renewed the B0 top's rows of `runs/signoff.csv`
 (`runs/b0-top-5.rst`). Run records are in `runs/`. `runs/aca_top_b0_routed.png`
-shows b0-top-5's GDS, drawn by `flow/layout_image.py` in its image stage.
+shows b0-top-6's GDS, drawn by `flow/layout_image.py` in its image stage.
 
 `BUCKETS_PER_WORD` is 8, the largest accepted value, because the first
 synthesis came to 79,208 cells in all, below the planned 117,000, and the
