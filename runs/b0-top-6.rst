@@ -95,8 +95,10 @@ only:
   ``scan_order.tcl``.
 - The top's registers on paths to or from a partition pin, moved to the
   ungated leaf within 30 um whose registers lie nearest the top's mean, two
-  at most to a leaf. The export's registers at the boundaries sat at 489 to
-  499 ps at SS against a top mean of 461 ps, and every leaf in reach was as
-  late, so each move gained about 1 ps; the script then stopped on a register
-  with no arrival at SS. It was dropped. The top's register tree is the
-  cause: its leaves over the export lie about 30 ps after its mean.
+  at most to a leaf. The script measured each register's late arrival (the
+  export's boundary registers at 489 to 499 ps at SS) against the mean of
+  the early and late arrivals (461 ps), which the derates put about 5% of the
+  latency lower, so every leaf in reach looked too late and each move gained
+  about 1 ps; it then stopped on a register with no arrival at SS. The
+  comparison was of unlike figures, so the attempt says nothing of the top's
+  tree, and it was dropped.

@@ -63,10 +63,9 @@ worse than b0-top-5's 42.6 ps: its ends are one top register,
 tiles' scan chain heads on the weight table's gated trees. The chain-end rule
 above answers the second and has run only at the tree stage on scratch
 copies. A scratch move of the top's boundary registers to leaves nearer the
-top's mean found no such leaf in reach: at the tree stage the export's
-ungated registers at the front end's and the tiles' boundaries sit about
-30 ps after the top's mean (489 to 499 ps against 461 ps at SS), leaf for
-leaf, so the top's register tree itself is unbalanced across the top logic.
+top's mean was inconclusive and dropped: it compared each register's late
+arrival with the mean of early and late arrivals, which lies about 5% of the
+latency lower, so it found every leaf in reach too late.
 
 `make signoff` is now a graph of release steps whose tools wait for their
 threads among 15 slots (`scripts/threads.sh`), so that the threads in flight
