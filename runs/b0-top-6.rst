@@ -76,8 +76,29 @@ partitions' new views. The run shows that the boundary spread is set by
 single registers at both ends, which neither the partitions' trees nor the
 top's balance of the branches holds to a budget.
 
-The B0 top's sign-off run on this database was started at 18:41, without
-``--record``.
+Sign-off
+--------
+
+``make b0-signoff-run-aca_top SIGNOFF_JOBS=6``, without ``--record``, from
+18:41 to 19:42:
+
+.. code-block:: text
+
+   figures: ... cell_area_um2=2879.7 wire_length_um=1.8711e+05 power_mw=375.46 setup_slack_ns=0.020365 hold_slack_ns=0.009386 ...
+   ERROR frozen       0 of 1 items passed, 0 s
+           error run: frozen.start: there is no file build/aca_top/6_final.odb
+   FAIL  levels       0 of 2 items passed, 0 s
+   FAIL  record       15 of 18 items passed, 0 s
+           fail cell_area_um2: 2879.7, recorded as 3211.2 (within 64.2)
+           fail setup_slack_ns: 0.020365, recorded as 0.003164 (within 0.016)
+           fail wire_length_um: 1.8711e+05, recorded as 2.3858e+05 (within 4.77e+03)
+   SIGNOFF FAIL aca_top-b0 (not signed off): 28 passed; failed: frozen, levels, record; not applicable: antenna, rebuilt, faults
+
+The 28 other checks pass, clocks, DRC, LVS, IR, power and gate-level
+simulation among them. ``frozen`` compares with A0's final top, which was not
+rebuilt that day, and ``levels`` reads the partitions' runs, which fail only
+their ``record``. Against b0-top-5 the top's power is 0.3% lower (376.51 mW)
+and its cell area 10.3% lower (3,211.2 um2).
 
 Scratch tree stages after the run
 ---------------------------------

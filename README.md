@@ -49,11 +49,16 @@ from commit 5076c04 with the first two changes:
 |---|---|---|---|---|---|
 | B0 tile | 303 (tree stage alone 1,105) | 2,380.7 um2 (2,451.1) | 83.44 mW (83.50) | +0.9 / +9.3 ps (+4.2 / +7.4) | 58.1% (59.0%) |
 | B0 front end | 558 (tree stage alone 1,605) | 2,429.4 um2 (2,501.9) | 36.52 mW (36.96) | +0.8 / +5.2 ps (+0.3 / +9.0) | 65.8% (67.3%) |
-| B0 top | 932 (4,055 at b0-top-1's tree stage) | sign-off running | sign-off running | +18.7 / +9.4 ps in the flow (+2.5 / +5.7) | |
+| B0 top | 932 (4,055 at b0-top-1's tree stage) | 2,879.7 um2 (3,211.2) | 375.46 mW (376.51) | +20.4 / +9.4 ps (+3.2 / +5.7) | |
 
 The partitions' sign-off runs on these databases pass every check but
 `record`, whose figures are those of 1.0 (cell area and wire length are 3%
-lower). The front end's hold at FF, +5.2 ps at its SRAM inputs, is thinner
+lower). The B0 top's run passes 28 checks, among them clocks, DRC, LVS, IR,
+power and gate-level simulation, and fails `record` (cell area 10% and wire
+length 22% below 1.0's), `levels` (the partitions' runs fail their `record`)
+and `frozen`, whose A0 top database was not rebuilt on 2026-12-28. None of
+these runs carried `--record`; the release run is to renew
+`runs/signoff.csv`. The front end's hold at FF, +5.2 ps at its SRAM inputs, is thinner
 than 1.0's +9.0 ps; the SRAM margin above is the fix, routed only in the
 release run. The B0 top's detailed routing took 6,360 markers in its first
 pass (b0-top-5: 7,283) and 1 h 34 min at 12 threads. B0's flat timing on
