@@ -78,3 +78,40 @@ scratch global route from this run's tree stage with that margin inserted 81
 hold buffers in place of 28, and left the three worst SRAM inputs above
 +44 ps at FF, which is about 5 um2 or 0.1 point of the core. It has not been
 routed yet.
+
+Scratch route with the SRAM margin
+----------------------------------
+
+The front end was then rebuilt from this run's placement on a scratch copy,
+with ``eco/b0/67`` and the chain-end rule of ``scan_order.tcl``, at the same
+thread counts, through the final database (its shift-mode report and GDS
+were not made):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Hold buffers
+     - Setup SS
+     - Hold FF
+     - Utilization
+   * - b0-frontend-2
+     - 558
+     - +1.0 ps
+     - +5.2 ps (flag table read enable)
+     - 65.8%
+   * - scratch, SRAM margin
+     - 623
+     - +0.2 ps
+     - +10.1 ps (a scan link)
+     - 66.0% (65.97%)
+
+Detailed routing was clean after seven passes (3,918 first). The SRAM inputs
+now lie above +11.7 ps at FF. The utilization meets B0's bound of 66% by
+0.03 points, so the release run's front end is expected at the bound.
+
+The final check of b0-frontend-2 failed on the scan enable: its tree holds
+hold cells, and ``scripts/check_floorplan.tcl`` followed it only through
+BUF cells, so it reported all 2,545 scan flops as shifting without
+``scan_en``. The check now follows HB cells too, and passes on both
+databases in B0's tree.

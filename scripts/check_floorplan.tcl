@@ -282,6 +282,7 @@ if {[dict exists $settings $level max_channel]} {
 
 # Trace the scan chains
 # Collect the scan enable tree through its buffers
+# Hold repair may put the kit's hold cells (HB*) on it, which buffer as well.
 set enable_nets {}
 set queue [list [[$block findBTerm scan_en] getNet]]
 while {[llength $queue]} {
@@ -290,7 +291,7 @@ while {[llength $queue]} {
   dict set enable_nets $net 1
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+    if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
       lappend queue [[$inst findITerm Y] getNet]
     }
   }

@@ -59,8 +59,9 @@ length 22% below 1.0's), `levels` (the partitions' runs fail their `record`)
 and `frozen`, whose A0 top database was not rebuilt on 2026-12-28. None of
 these runs carried `--record`; the release run is to renew
 `runs/signoff.csv`. The front end's hold at FF, +5.2 ps at its SRAM inputs, is thinner
-than 1.0's +9.0 ps; the SRAM margin above is the fix, routed only in the
-release run. The B0 top's detailed routing took 6,360 markers in its first
+than 1.0's +9.0 ps. With the SRAM margin above, a scratch route of the front
+end ends at +10.1 ps, and its cells and SRAMs fill 65.97% of the core, 0.03
+points inside B0's bound (`runs/b0-frontend-2.rst`). The B0 top's detailed routing took 6,360 markers in its first
 pass (b0-top-5: 7,283) and 1 h 34 min at 12 threads. B0's flat timing on
 b0-top-6 fails every boundary (50.2 to 60.7 ps at SS, 32.5 to 42.5 ps at FF),
 worse than b0-top-5's 42.6 ps: its ends are one top register,
