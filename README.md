@@ -73,6 +73,10 @@ top's mean was inconclusive and dropped: it compared each register's late
 arrival with the mean of early and late arrivals, which lies about 5% of the
 latency lower, so it found every leaf in reach too late.
 
+The scan shift simulation (`scripts/scan_shift.py`) passes on the reordered
+chains of b0-tile-2, b0-frontend-2 and b0-top-6, all 13 chains with the
+partitions' flops.
+
 `make signoff` is now a graph of release steps whose tools wait for their
 threads among 15 slots (`scripts/threads.sh`), so that the threads in flight
 never exceed the cores; it has not yet run end to end. A0's top was not
