@@ -138,6 +138,19 @@ proc ungated_end {end candidates} {
   return $best
 }
 
+# Count a chain's links between leaves and its length in um
+proc chain_links {members} {
+  set links 0
+  set length 0.0
+  foreach previous [lrange $members 0 end-1] inst [lrange $members 1 end] {
+    if {[[$inst findITerm CLK] getNet] ne [[$previous findITerm CLK] getNet]} {
+      incr links
+    }
+    set length [expr {$length + [manhattan [flop_point $previous] [flop_point $inst]]}]
+  }
+  return [list $links $length]
+}
+
 # Find each flop's successor on its chain, and the chain heads with their source nets
 set next {}
 set heads {}
@@ -214,17 +227,9 @@ foreach item $heads {
   }
 
   # Count the links between leaves and the chain's length as placement stitched it
-  set previous_point [flop_point $head]
-  set previous_leaf [[$head findITerm CLK] getNet]
-  foreach inst [lrange $members 1 end] {
-    set leaf [[$inst findITerm CLK] getNet]
-    if {$leaf ne $previous_leaf} {
-      incr links_before
-    }
-    set length_before [expr {$length_before + [manhattan $previous_point [flop_point $inst]]}]
-    set previous_point [flop_point $inst]
-    set previous_leaf $leaf
-  }
+  lassign [chain_links $members] links length
+  incr links_before $links
+  set length_before [expr {$length_before + $length}]
 
   # Group the units by the leaf net at their clock pin
   set groups {}
@@ -291,17 +296,9 @@ foreach item $heads {
   }
 
   # Count the links between leaves and the length again
-  set previous_point [flop_point $head]
-  set previous_leaf $head_leaf
-  foreach inst [lrange $members 1 end] {
-    set leaf [[$inst findITerm CLK] getNet]
-    if {$leaf ne $previous_leaf} {
-      incr links_after
-    }
-    set length_after [expr {$length_after + [manhattan $previous_point [flop_point $inst]]}]
-    set previous_point [flop_point $inst]
-    set previous_leaf $leaf
-  }
+  lassign [chain_links $members] links length
+  incr links_after $links
+  set length_after [expr {$length_after + $length}]
   if {[[$tail findITerm QN] getNet] ne $tail_net} {
     error "scan_order: the tail of chain $chain_index lost its scan output"
   }
