@@ -199,8 +199,9 @@ ci:
 # Each step of the release starts as soon as what it reads exists, and its tools wait for their threads in the
 # machine's slots. A level's views are written by a new make once its final database exists, since the view
 # rules choose their source when the Makefile is read. Steps that run make in the same tree at once never share
-# a level. Every check runs, and any failure fails the target at the end. build/release.log gives each step's
-# start and end.
+# a level. A top's sign-off run reads its partitions' sign-off reports (levels), and a B0 level's run reads
+# A0's final database of that level (frozen), so each waits for them. Every check runs, and any failure fails
+# the target at the end. build/release.log gives each step's start and end.
 RELEASE_JOBS ?= 16
 own_checks := four-state scan-shift scan-shift-self-test flat-timing flat-timing-self-test vt-share-self-test ir-spread \
   ir-spread-self-test \
@@ -211,12 +212,19 @@ signoff_run_targets := $(foreach level,$(LEVELS),signoff-run-$(level))
 
 signoff:
 	@mkdir -p $(BUILD)
+	@rm -rf $(BUILD)/release-failed
 	@echo "$$(date '+%F %T') start at $$(git rev-parse --short HEAD)" >> $(BUILD)/release.log
 	@$(MAKE) --no-print-directory -k -j $(RELEASE_JOBS) release; status=$$?; \
+	  if [ -d $(BUILD)/release-failed ]; then echo "failed sign-off runs: $$(ls $(BUILD)/release-failed)"; status=2; fi; \
 	  echo "$$(date '+%F %T') end, status $$status" >> $(BUILD)/release.log; exit $$status
 
 # Mark a release step's start and end in build/release.log
 release_step = echo "$$(date '+%F %T') $(1) $@" >> $(BUILD)/release.log
+
+# Run a partition's sign-off step so that a failure does not stop the top's run, which reads its report and
+# judges it (levels): the failure is kept in build/release-failed, and the make fails at its end
+release_keep = $(1) || { mkdir -p $(BUILD)/release-failed; touch $(BUILD)/release-failed/$@; \
+  echo "$$(date '+%F %T') failed $@" >> $(BUILD)/release.log; }
 
 release_steps := release-a0-views release-a0-top release-a0-handoff release-a0-checks release-a0-ir \
   $(foreach level,$(LEVELS),release-a0-signoff-$(level)) \
@@ -251,10 +259,10 @@ release-a0-ir: release-a0-signoff-aca_top
 
 release-a0-signoff-aca_tile release-a0-signoff-aca_frontend: release-a0-signoff-%: release-a0-views
 	@$(call release_step,start)
-	@$(MAKE) --no-print-directory -j1 signoff-run-$*
+	@$(call release_keep,$(MAKE) --no-print-directory -j1 signoff-run-$*)
 	@$(call release_step,end)
 
-release-a0-signoff-aca_top: release-a0-top
+release-a0-signoff-aca_top: release-a0-top release-a0-signoff-aca_tile release-a0-signoff-aca_frontend
 	@$(call release_step,start)
 	@$(MAKE) --no-print-directory -j1 signoff-run-aca_top
 	@$(call release_step,end)
@@ -287,12 +295,12 @@ release-b0-checks: release-b0-handoff
 release-b0-ir: release-b0-signoff-aca_top
 	@$(b0_make) -j1 -k ir-spread ir-spread-self-test SIGNOFF_OUT=$(abspath $(b0_dir)/signoff)
 
-release-b0-signoff-aca_tile release-b0-signoff-aca_frontend: release-b0-signoff-aca_%: release-b0-%
+release-b0-signoff-aca_tile release-b0-signoff-aca_frontend: release-b0-signoff-aca_%: release-b0-% release-a0-views
 	@$(call release_step,start)
-	@$(MAKE) --no-print-directory -j1 b0-signoff-run-aca_$*
+	@$(call release_keep,$(MAKE) --no-print-directory -j1 b0-signoff-run-aca_$*)
 	@$(call release_step,end)
 
-release-b0-signoff-aca_top: release-b0-top
+release-b0-signoff-aca_top: release-b0-top release-a0-top release-b0-signoff-aca_tile release-b0-signoff-aca_frontend
 	@$(call release_step,start)
 	@$(MAKE) --no-print-directory -j1 b0-signoff-run-aca_top
 	@$(call release_step,end)

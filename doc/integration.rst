@@ -498,14 +498,18 @@ checks them against it. Build A0's floorplans first, or give their paths in
 sign-off run of a B0 level compares its pins and outline with A0's final
 database, which must exist by then.
 
-``make signoff`` builds both revisions. A0's and B0's partitions are built
-side by side, then both tops beside the partitions' sign-off runs (those of
-each revision one after the other), then the hand-off views and the tops'
-sign-off runs, and last the own checks of both revisions.
-``SIGNOFF_PARALLEL`` (4) sets how many of those jobs run at once,
-``SIGNOFF_JOBS`` (4) the jobs inside each sign-off run, and
-``SIGNOFF_RECORD=--record`` makes each sign-off run write its figures into
-``runs/signoff.csv``.
+``make signoff`` builds both revisions as one graph of steps
+(``RELEASE_JOBS``, 16 by default, steps at once). Each step starts once what
+it reads exists: a revision's top once its own partitions' views exist (B0's
+top also once A0's top floorplan, whose outline and pins it takes, exists), a
+level's sign-off run once its own final database exists, and each
+revision's own checks once its hand-off views exist. Every tool run waits for
+its threads among 15 slots (``scripts/threads.sh``, first come first served;
+``ACA_SLOTS`` and ``ACA_SLOT_DIR`` set the count and the folder), so the
+threads in flight never exceed the machine's 15 cores. ``SIGNOFF_JOBS`` (4)
+sets the jobs inside each sign-off run, and ``SIGNOFF_RECORD=--record`` makes
+each sign-off run write its figures into ``runs/signoff.csv``.
+``build/release.log`` gives each step's start and end.
 
 .. list-table:: Revision B0
    :header-rows: 1
