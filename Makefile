@@ -118,13 +118,13 @@ place-$(1): $(BUILD)/$(1)/3_2_place.odb
 
 # Own checks on the placed design
 check-$(1): $(BUILD)/$(1)/3_2_place.odb
-	@LEVEL=$(1) ODB=$$< $(OPENROAD) scripts/check_floorplan.tcl
-	@ODB=$$< $(OPENROAD) scripts/vt_share.tcl
+	@LEVEL=$(1) ODB=$$< $(gate) 1 $(OPENROAD) scripts/check_floorplan.tcl
+	@ODB=$$< $(gate) 1 $(OPENROAD) scripts/vt_share.tcl
 
 # The same checks on the final database, fill and decap left out
 check-final-$(1): $(BUILD)/$(1)/6_final.odb
-	@LEVEL=$(1) ODB=$$< $(OPENROAD) scripts/check_floorplan.tcl
-	@ODB=$$< $(OPENROAD) scripts/vt_share.tcl
+	@LEVEL=$(1) ODB=$$< $(gate) 1 $(OPENROAD) scripts/check_floorplan.tcl
+	@ODB=$$< $(gate) 1 $(OPENROAD) scripts/vt_share.tcl
 
 # Constraints and taps by signoff
 early-$(1): $(BUILD)/$(1)/3_2_place.odb
@@ -203,6 +203,9 @@ ci:
 # A0's final database of that level (frozen), so each waits for them. Every check runs, and any failure fails
 # the target at the end. build/release.log gives each step's start and end.
 RELEASE_JOBS ?= 16
+# Sign-off runs hold three slots, so that one fits beside a top's 12-thread router. Each run is mostly one
+# process, and with four slots held it kept the next top stage waiting in the 1.1 release run.
+RELEASE_SIGNOFF_JOBS ?= 3
 own_checks := four-state scan-shift scan-shift-self-test flat-timing flat-timing-self-test vt-share-self-test ir-spread \
   ir-spread-self-test \
   $(foreach level,$(LEVELS),check-final-$(level))
@@ -214,7 +217,7 @@ signoff:
 	@mkdir -p $(BUILD)
 	@rm -rf $(BUILD)/release-failed
 	@echo "$$(date '+%F %T') start at $$(git rev-parse --short HEAD)" >> $(BUILD)/release.log
-	@$(MAKE) --no-print-directory -k -j $(RELEASE_JOBS) release; status=$$?; \
+	@ACA_PRIORITY=2 $(MAKE) --no-print-directory -k -j $(RELEASE_JOBS) release; status=$$?; \
 	  if [ -d $(BUILD)/release-failed ]; then echo "failed sign-off runs: $$(ls $(BUILD)/release-failed)"; status=2; fi; \
 	  echo "$$(date '+%F %T') end, status $$status" >> $(BUILD)/release.log; exit $$status
 
@@ -238,12 +241,12 @@ release: release-a0-checks release-a0-ir release-b0-checks release-b0-ir \
 # Revision A0
 release-a0-views: final-aca_tile final-aca_frontend synth-aca_top
 	@$(call release_step,start)
-	@$(MAKE) --no-print-directory -j1 abstract-aca_tile abstract-aca_frontend floorplan-aca_top
+	@ACA_PRIORITY=1 $(MAKE) --no-print-directory -j1 abstract-aca_tile abstract-aca_frontend floorplan-aca_top
 	@$(call release_step,end)
 
 release-a0-top: release-a0-views
 	@$(call release_step,start)
-	@$(MAKE) --no-print-directory -j1 final-aca_top abstract-aca_top
+	@ACA_PRIORITY=1 $(MAKE) --no-print-directory -j1 final-aca_top abstract-aca_top
 	@$(call release_step,end)
 
 release-a0-handoff: release-a0-top
@@ -251,7 +254,7 @@ release-a0-handoff: release-a0-top
 
 release-a0-checks: release-a0-handoff
 	@$(call release_step,start)
-	@$(MAKE) --no-print-directory -j1 -k own-checks-routed
+	@ACA_PRIORITY=5 $(MAKE) --no-print-directory -j1 -k own-checks-routed
 	@$(call release_step,end)
 
 release-a0-ir: release-a0-signoff-aca_top
@@ -259,12 +262,12 @@ release-a0-ir: release-a0-signoff-aca_top
 
 release-a0-signoff-aca_tile release-a0-signoff-aca_frontend: release-a0-signoff-%: release-a0-views
 	@$(call release_step,start)
-	@$(call release_keep,$(MAKE) --no-print-directory -j1 signoff-run-$*)
+	@$(call release_keep,ACA_PRIORITY=5 $(MAKE) --no-print-directory -j1 signoff-run-$* SIGNOFF_JOBS=$(RELEASE_SIGNOFF_JOBS))
 	@$(call release_step,end)
 
 release-a0-signoff-aca_top: release-a0-top release-a0-signoff-aca_tile release-a0-signoff-aca_frontend
 	@$(call release_step,start)
-	@$(MAKE) --no-print-directory -j1 signoff-run-aca_top
+	@ACA_PRIORITY=5 $(MAKE) --no-print-directory -j1 signoff-run-aca_top SIGNOFF_JOBS=$(RELEASE_SIGNOFF_JOBS)
 	@$(call release_step,end)
 
 # Revision B0, in its own tree
@@ -281,7 +284,7 @@ release-b0-top-synth: b0-src
 
 release-b0-top: release-b0-tile release-b0-frontend release-b0-top-synth release-a0-views
 	@$(call release_step,start)
-	@$(b0_make) -j1 final-aca_top abstract-aca_top
+	@ACA_PRIORITY=1 $(b0_make) -j1 final-aca_top abstract-aca_top
 	@$(call release_step,end)
 
 release-b0-handoff: release-b0-top
@@ -289,7 +292,7 @@ release-b0-handoff: release-b0-top
 
 release-b0-checks: release-b0-handoff
 	@$(call release_step,start)
-	@$(b0_make) -j1 -k own-checks-routed SIGNOFF_OUT=$(abspath $(b0_dir)/signoff)
+	@ACA_PRIORITY=5 $(b0_make) -j1 -k own-checks-routed SIGNOFF_OUT=$(abspath $(b0_dir)/signoff)
 	@$(call release_step,end)
 
 release-b0-ir: release-b0-signoff-aca_top
@@ -297,12 +300,13 @@ release-b0-ir: release-b0-signoff-aca_top
 
 release-b0-signoff-aca_tile release-b0-signoff-aca_frontend: release-b0-signoff-aca_%: release-b0-% release-a0-views
 	@$(call release_step,start)
-	@$(call release_keep,$(MAKE) --no-print-directory -j1 b0-signoff-run-aca_$*)
+	@$(call release_keep,ACA_PRIORITY=5 $(MAKE) --no-print-directory -j1 b0-signoff-run-aca_$* \
+	  SIGNOFF_JOBS=$(RELEASE_SIGNOFF_JOBS))
 	@$(call release_step,end)
 
 release-b0-signoff-aca_top: release-b0-top release-a0-top release-b0-signoff-aca_tile release-b0-signoff-aca_frontend
 	@$(call release_step,start)
-	@$(MAKE) --no-print-directory -j1 b0-signoff-run-aca_top
+	@ACA_PRIORITY=5 $(MAKE) --no-print-directory -j1 b0-signoff-run-aca_top SIGNOFF_JOBS=$(RELEASE_SIGNOFF_JOBS)
 	@$(call release_step,end)
 
 # Sign-off run of one level on its final database, built before
@@ -320,7 +324,7 @@ own-checks-routed: $(own_checks_routed)
 # B0 keeps its sign-off runs outside its build folder, so it names their folder
 SIGNOFF_OUT ?= $(BUILD)/signoff
 ir_spread = ODB=$(BUILD)/aca_top/6_final.odb POWER=$(SIGNOFF_OUT)/aca_top/ir/VDD.tcl $(1) \
-  $(OPENROAD) scripts/ir_spread.tcl
+  $(gate) 1 $(OPENROAD) scripts/ir_spread.tcl
 .PHONY: ir-spread ir-spread-self-test ir-map
 
 ir-spread:
@@ -363,8 +367,8 @@ $(foreach level,$(LEVELS),handoff-$(level)): handoff-%: final-% abstract-%
 # The SLVT share check against a bad input: the placed tile with every cell in SLVT
 vt-share-self-test: $(BUILD)/aca_tile/3_2_place.odb
 	@mkdir -p $(BUILD)/self_test
-	@ODB=$< OUT=$(BUILD)/self_test/aca_tile_slvt.odb $(OPENROAD) scripts/slvt_copy.tcl | grep '^slvt_copy'
-	@if ODB=$(BUILD)/self_test/aca_tile_slvt.odb $(OPENROAD) scripts/vt_share.tcl > $(BUILD)/self_test/vt_share.log 2>&1; then \
+	@ODB=$< OUT=$(BUILD)/self_test/aca_tile_slvt.odb $(gate) 1 $(OPENROAD) scripts/slvt_copy.tcl | grep '^slvt_copy'
+	@if ODB=$(BUILD)/self_test/aca_tile_slvt.odb $(gate) 1 $(OPENROAD) scripts/vt_share.tcl > $(BUILD)/self_test/vt_share.log 2>&1; then \
 	  echo "vt-share-self-test: FAIL, the check passed an all-SLVT tile"; exit 1; \
 	elif grep -q '^vt_share: FAIL, over' $(BUILD)/self_test/vt_share.log; then \
 	  grep '^vt_share' $(BUILD)/self_test/vt_share.log; \
@@ -381,12 +385,12 @@ flat-timing: $(flat_checks)
 $(flat_checks): flat-timing-%:
 	@mkdir -p $(BUILD)/flat_timing
 	@echo "flat-timing: $*"
-	@MODE=$(word 1,$(subst -, ,$*)) CORNER=$(word 2,$(subst -, ,$*)) BUILD=$(BUILD) sta -no_init -exit scripts/flat_timing.tcl \
+	@MODE=$(word 1,$(subst -, ,$*)) CORNER=$(word 2,$(subst -, ,$*)) BUILD=$(BUILD) $(gate) 1 sta -no_init -exit scripts/flat_timing.tcl \
 	  > $(BUILD)/flat_timing/$*.log 2>&1 || { tail -30 $(BUILD)/flat_timing/$*.log; exit 1; }
 	@grep '^flat: [a-z]* [A-Z]* setup' $(BUILD)/flat_timing/$*.log
 
 flat-timing-self-test:
-	BUILD=$(BUILD) scripts/flat_timing_self_test.sh
+	BUILD=$(BUILD) $(gate) 1 scripts/flat_timing_self_test.sh
 
 # Scan shift simulation of every chain of every level on the final netlists
 # It has no prerequisite, so that it never starts a back end, and a missing netlist fails it
@@ -394,21 +398,21 @@ SCAN_SHIFT_ARGS ?=
 .PHONY: scan-shift scan-shift-self-test $(foreach level,$(LEVELS),scan-shift-$(level))
 
 scan-shift:
-	python3 scripts/scan_shift.py $(SCAN_SHIFT_ARGS) $(LEVELS)
+	$(gate) 2 python3 scripts/scan_shift.py $(SCAN_SHIFT_ARGS) $(LEVELS)
 
 $(foreach level,$(LEVELS),scan-shift-$(level)): scan-shift-%:
-	python3 scripts/scan_shift.py $(SCAN_SHIFT_ARGS) $*
+	$(gate) 2 python3 scripts/scan_shift.py $(SCAN_SHIFT_ARGS) $*
 
 # Broken copies of the tile netlist, each of which must fail
 scan-shift-self-test:
-	python3 scripts/scan_shift.py $(SCAN_SHIFT_ARGS) --self-test
+	$(gate) 2 python3 scripts/scan_shift.py $(SCAN_SHIFT_ARGS) --self-test
 
 # Four-state reset check of the RTL in Icarus Verilog, after its self-test
 .PHONY: four-state four-state-tile-gates
 
 four-state:
-	python3 scripts/four_state.py --self-test
-	python3 scripts/four_state.py
+	$(gate) 1 python3 scripts/four_state.py --self-test
+	$(gate) 1 python3 scripts/four_state.py
 
 # The same check on the routed tile netlist, which this rule never builds
 four-state-tile-gates:

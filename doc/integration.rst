@@ -506,9 +506,13 @@ level's sign-off run once its own final database exists, and each
 revision's own checks once its hand-off views exist. Every tool run waits for
 its threads among 15 slots (``scripts/threads.sh``, first come first served;
 ``ACA_SLOTS`` and ``ACA_SLOT_DIR`` set the count and the folder), so the
-threads in flight never exceed the machine's 15 cores. ``SIGNOFF_JOBS`` (4)
-sets the jobs inside each sign-off run, and ``SIGNOFF_RECORD=--record`` makes
-each sign-off run write its figures into ``runs/signoff.csv``.
+threads in flight never exceed the machine's 15 cores. The tops' stages take
+their turn first, then the partitions', then the sign-off runs and own
+checks (``ACA_PRIORITY``), each in the order they asked. ``SIGNOFF_JOBS`` (4)
+sets the jobs inside a sign-off run, and ``RELEASE_SIGNOFF_JOBS`` (3) those of
+the release's runs, so that one fits beside a top's 12-thread router.
+``SIGNOFF_RECORD=--record`` makes each sign-off run write its figures into
+``runs/signoff.csv``.
 ``build/release.log`` gives each step's start and end.
 
 .. list-table:: Revision B0

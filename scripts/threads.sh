@@ -2,8 +2,9 @@
 # Thread slots of the build machine
 
 # Run a command once its threads fit beside those of the commands already running
-# Usage: threads.sh COUNT COMMAND [ARGUMENT ...]
-# Commands take their turns in the order they asked, so a large stage is never passed over by small ones.
+# Usage: [ACA_PRIORITY=N] threads.sh COUNT COMMAND [ARGUMENT ...]
+# Commands take their turns by priority (ACA_PRIORITY, 1 to 9, 5 by default, lower first) and within one
+# priority in the order they asked, so a large stage is never passed over by small ones of its priority.
 # A slot held by a process that is gone is freed at the next look.
 set -u
 count=$1
@@ -15,7 +16,12 @@ if (( count > slots )); then
   exit 2
 fi
 mkdir -p "$folder/held" "$folder/queue"
-ticket=$(date +%s%N)-$$
+priority=${ACA_PRIORITY:-5}
+if [[ ! $priority =~ ^[1-9]$ ]]; then
+  echo "threads: priority $priority is not 1 to 9" >&2
+  exit 2
+fi
+ticket=$priority-$(date +%s%N)-$$
 echo "$count" > "$folder/queue/$ticket"
 trap 'rm -f "$folder/queue/$ticket" "$folder/held/$$"' EXIT
 
@@ -35,7 +41,7 @@ while true; do
   done
   first=""
   for entry in $(ls "$folder/queue" | sort); do
-    if kill -0 "${entry#*-}" 2> /dev/null; then
+    if kill -0 "${entry##*-}" 2> /dev/null; then
       first=$entry
       break
     fi
