@@ -658,24 +658,24 @@ of the final check (cells and SRAMs over the core).
      - 185.5
    * - pin buffers
      - 14.8
-     - 14.4
+     - 14.1
      - 74.0
      - 70.8
    * - design repair (slew, load, fanout)
      - 117.5
      - 114.5
      - 86.3
-     - 106.6
+     - 106.7
    * - setup repair (buffers and upsizing)
      - 15.9
-     - 11.7
+     - 12.0
      - 56.7
-     - 55.6
-   * - hold buffers (count)
+     - 56.2
+   * - hold buffers and hold cells (count)
      - 62.4 (856)
-     - 22.1 (303)
+     - 27.0 (370)
      - 105.2 (1,443)
-     - 56.0 (558)
+     - 62.5 (622, of them 582 HB4xp67)
    * - clock tree
      - 30.8
      - 48.9
@@ -683,9 +683,9 @@ of the final check (cells and SRAMs over the core).
      - 67.6
    * - swap ECO (cells to SLVT, no area)
      - 0
-     - 27
-     - 6
      - 17
+     - 6
+     - 4
    * - taps and ties
      - 39.8
      - 39.8
@@ -693,28 +693,32 @@ of the final check (cells and SRAMs over the core).
      - 27.8
    * - cells, final
      - 2,218.1
-     - 2,420.5
+     - 2,425.3
      - 2,231.9
-     - 2,457.1
+     - 2,464.2
    * - utilization, synthesis to final
      - 51.7% to 55.6%
      - 54.3% to 58.1%
      - 51.5% to 61.2%
-     - 55.9% to 65.8%
+     - 55.9% to 66.0% (65.98%)
 
-The A0 figures come from A0's partitions rebuilt with release 1.0's scripts
-and thread counts on 2026-12-28, and the B0 figures from runs b0-tile-2 and
-b0-frontend-2. Their sameness with 1.0's databases byte for byte is judged by
-the release run, which had not run when this table was written. B0's clock tree is larger because the drop adds
-gated registers, and the clock gates' own trees (the tile's weight table and
-the front end's configuration classes) grow with them.
+All four columns come from run clean-2, the release run of commit 4df69ff
+(``make area-LEVEL`` on its databases). Its A0 partitions give the same
+figures as A0's partitions rebuilt with release 1.0's scripts on 2026-12-28;
+1.0's own databases were not on this machine, so no byte comparison with
+them could be made (``runs/clean-2.rst``). Against b0-tile-2 and
+b0-frontend-2 the B0 tile keeps 67 more hold buffers and the B0 front end 64
+more, because hold repair now gives the SRAM inputs 6 ps more; the front
+end's hold at FF rises from +5.2 to +10.1 ps in the flow. B0's clock tree is
+larger because the drop adds gated registers, and the clock gates' own trees
+(the tile's weight table and the front end's configuration classes) grow with
+them. The B0 front end ends 0.02 points inside B0's bound of 66%.
 
 The B0 top's own cells (run b0-top-6) come to 3,002.2 um2 without fill:
 1,937.8 from synthesis, 290.1 of scan replacement, 24.0 of pin buffers,
 384.4 of design repair (2,790 cells, most of them from the fanout bound of
 20), 3.7 of setup repair, 67.9 of hold buffers (932) and 171.7 of clock tree
-(941 cells). A0's top was not rebuilt on 2026-12-28, so its column waits for
-the release run.
+(941 cells). The tops of run clean-2 are given in its record.
 
 Hold buffers by path
 ~~~~~~~~~~~~~~~~~~~~
@@ -722,7 +726,7 @@ Hold buffers by path
 ``scripts/hold_paths.tcl`` follows each hold buffer of a database to its
 source and its sink. On the final databases:
 
-.. list-table:: Hold buffers of the final databases by path
+.. list-table:: Hold buffers of the final databases by path (run clean-2)
    :header-rows: 1
 
    * - Source to sink
@@ -732,29 +736,48 @@ source and its sink. On the final databases:
      - B0 front end
    * - flop to scan input
      - 712
-     - 127
+     - 128
      - 245
-     - 123
-   * - input port to flop
+     - 122
+   * - input port to flop (also through a pin buffer)
      - 91
      - 100
      - 579
-     - 167
+     - 165
    * - flop to SRAM write data
      - 0
      - 0
-     - 493
-     - 177
-   * - flop to SRAM read address and enable
-     - 12
-     - 11
-     - about 20
-     - 0
+     - 499
+     - 235
+   * - flop to SRAM address and enable
+     - 17
+     - 27
+     - 42
+     - 28
    * - input port to logic
-     - 0
-     - 0
-     - 51
-     - 37
+     - 1
+     - 5
+     - 55
+     - 42
+   * - flop or logic to other logic or a flop
+     - 27
+     - 104
+     - 11
+     - 21
+   * - input port to scan input
+     - 8
+     - 6
+     - 12
+     - 9
+   * - all
+     - 856
+     - 370
+     - 1,443
+     - 622
+
+A path counts under its first sink. In the B0 tile 65 buffers sit on flop
+outputs into XNOR2 gates of the weight logic, a group that b0-tile-2 did not
+have; they were not followed further in this run.
 
 The links that keep buffers are no longer than the others (median 1.1 um in
 both B0 partitions), so distance does not make them short: the skew between
