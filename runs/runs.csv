@@ -128,3 +128,9 @@ b0-frontend-2,aca_frontend-b0,signoff,0.8,0.0,5.2,0,0,,
 b0-top-6,aca_top-b0,cts,3.7,0.0,12.0,,,40957,
 b0-top-6,aca_top-b0,grt,6.1,0.0,12.0,0,,40960,
 b0-top-6,aca_top-b0,final,18.7,0.0,9.4,0,0,,
+clean-2,aca_tile,final,1.6,0.0,7.9,0,0,,
+clean-2,aca_frontend,final,0.1,0.0,7.2,0,0,,
+clean-2,aca_top,final,14.9,0.0,9.2,0,0,,
+clean-2,aca_tile-b0,final,1.1,0.0,10.7,0,0,,
+clean-2,aca_frontend-b0,final,0.2,0.0,10.1,0,0,,
+clean-2-eco68,aca_frontend-b0,final,2.0,0.0,10.1,0,,,

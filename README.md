@@ -19,20 +19,39 @@ is cut out. `runs/aca_top_routed.png` shows the whole GDS.
 
 ## Status
 
-Release 1.0 is commit 6ef0477. Revision A0 is signed off there from one clean
-rebuild: run clean-1 (`runs/clean-1.rst`), a `make signoff` in a fresh clone
-begun with an empty `build/`, rebuilt every A0 level to the signed-off
-databases of tile-route-3, frontend-route-2 and top-route-8 byte for byte,
-`signoff run --release` gives `SIGNOFF PASS` at the tile (29 checks), the
-front end (29) and the top (30), and every A0 own check passes. Every B0
-level gives `SIGNOFF PASS` with `--release` too (the tile and front end in
-clean-1, the top in b0-top-5 at 57ad55a), but revision B0 is not signed off as
-a design, because its flat timing fails on the boundary spread.
+Release 1.0 is commit 6ef0477: revision A0 is signed off there, from one
+clean rebuild (run clean-1, `runs/clean-1.rst`) in which `signoff run
+--release` gives `SIGNOFF PASS` at the tile (29 checks), the front end (29)
+and the top (30) and every A0 own check passes. Release 1.0 is named by its
+commit alone; the repository carries no tag.
 
-Release 1.1 is not made yet. It is to sign off B0 from one `make signoff` at
-one commit. Since 1.0, B0's back end has changed in its own patches
-(`eco/b0/64` to `67`); A0's RTL, constraints, scripts and thread counts are
-as in 1.0:
+Release 1.1, which is to sign off revision B0 from one `make signoff`, is
+not made. Its release run, clean-2 (`runs/clean-2.rst`), began from an empty
+`build/` in a fresh clone at commit 4df69ff at 02:55 on 2026-12-29. At the
+time of writing (figures below from that run where it got to, from 4df69ff):
+
+- Revision A0 rebuilt as released: the partitions' sign-off runs pass with
+  `--record` (28 checks each) and leave `runs/signoff.csv` unchanged; the A0
+  top's detailed routing repeats top-route-8's passes (5,463, 675, 384, 20,
+  7, 7, 0), its swap ECO takes the same 11 cells, and its final stage reads
+  +14.9 ps setup at SS and +9.2 ps hold at FF (+11.6 ps in shift). 1.0's own
+  databases were not on this machine, so the byte comparison with them was not
+  made; `runs/clean-2-a0.sha256` keeps this build's digests for the next one.
+- The B0 front end's sign-off run fails its slack check by 0.23 ps
+  (`row2_ret_bytes[5]`, setup at SS), where the flow read +0.17 ps. The swap
+  ECO's 2 ps margin was no margin (given in seconds against slacks in ps).
+  `eco/b0/68`, committed after the run began, fixes it: on a copy of the
+  run's B0 front end the sign-off's slack check passes at +2.0 ps setup and
+  +10.1 ps hold. So release 1.1 cannot be made from clean-2, and a new release
+  run at a commit with `eco/b0/68` is needed.
+- The B0 top's detailed routing began at 07:32, after 53 minutes waiting for
+  the slots of the A0 router and of the B0 partitions' sign-off runs.
+- The run will take well over six hours. The slot plan of 4df69ff left the
+  machine at a load of 2 to 4 for long stretches and was steered by hand,
+  which then oversubscribed it at times (`runs/clean-2.rst`, Scheduling).
+
+Since 1.0, B0's back end has changed in its own patches (`eco/b0/64` to
+`68`); A0's RTL, constraints, scripts and thread counts are as in 1.0:
 
 - The tree stage orders each scan chain by clock leaf once the tree is built,
   and moves a chain's end off a clock gate's tree (`eco/b0/flow/scan_order.tcl`).
@@ -41,110 +60,74 @@ as in 1.0:
 - Hold repair gives the SRAM inputs 6 ps more than its 12 ps margin.
 - The B0 partitions' final check is bounded at 66%, the drop's 55% plus A0's
   allowance of 11 points (`doc/floorplan.rst`, Revision B0 back end).
+- The swap ECO keeps a 2 ps setup margin and works through every endpoint
+  below it (`eco/b0/68`, not in clean-2).
 
-Runs b0-tile-2, b0-frontend-2 and b0-top-6 (`runs/`), built on 2026-12-28
-from commit 5076c04 with the first two changes:
+B0 against release 1.0's B0 (the tile and front end of clean-1, the top of
+b0-top-5):
 
-| Level | Hold buffers (1.0) | Cell area, sign-off (1.0) | Power, sign-off (1.0) | Setup SS / hold FF, sign-off (1.0) | Final utilization (1.0) |
-|---|---|---|---|---|---|
-| B0 tile | 303 (tree stage alone 1,105) | 2,380.7 um2 (2,451.1) | 83.44 mW (83.50) | +0.9 / +9.3 ps (+4.2 / +7.4) | 58.1% (59.0%) |
-| B0 front end | 558 (tree stage alone 1,605) | 2,429.4 um2 (2,501.9) | 36.52 mW (36.96) | +0.8 / +5.2 ps (+0.3 / +9.0) | 65.8% (67.3%) |
-| B0 top | 932 (4,055 at b0-top-1's tree stage) | 2,879.7 um2 (3,211.2) | 375.46 mW (376.51) | +20.4 / +9.4 ps (+3.2 / +5.7) | |
+| Level | Hold buffers (1.0) | Cells (1.0) | Power (1.0) | Setup SS / hold FF (1.0) | Final utilization (1.0) | Run |
+|---|---|---|---|---|---|---|
+| B0 tile | 370 (1,105 at the tree stage) | 2,425.3 um2 in the flow (2,451.1 at sign-off) | 83.44 mW at b0-tile-2 (83.50) | flow +1.1 / +10.7 ps (sign-off +4.2 / +7.4) | 58.1% (59.0%) | clean-2 |
+| B0 front end | 622, 582 of them hold cells (1,605 at the tree stage) | 2,464.2 um2 in the flow (2,501.9 at sign-off) | 36.52 mW at b0-frontend-2 (36.96) | sign-off -0.2 / +10.1 ps; +2.0 / +10.1 ps with `eco/b0/68` (+0.3 / +9.0) | 65.98% (67.3%) | clean-2 and its copy |
+| B0 top | 932 (4,055) | 2,879.7 um2 at sign-off (3,211.2) | 375.46 mW (376.51) | sign-off +20.4 / +9.4 ps (+3.2 / +5.7) | | b0-top-6 |
 
-The partitions' sign-off runs on these databases pass every check but
-`record`, whose figures are those of 1.0 (cell area and wire length are 3%
-lower). The B0 top's run passes 28 checks, among them clocks, DRC, LVS, IR,
-power and gate-level simulation, and fails `record` (cell area 10% and wire
-length 22% below 1.0's), `levels` (the partitions' runs fail their `record`)
-and `frozen`, whose A0 top database was not rebuilt on 2026-12-28. None of
-these runs carried `--record`; the release run is to renew
-`runs/signoff.csv`. The front end's hold at FF, +5.2 ps at its SRAM inputs, is thinner
-than 1.0's +9.0 ps. With the SRAM margin above, a scratch route of the front
-end ends at +10.1 ps, and its cells and SRAMs fill 65.97% of the core, 0.03
-points inside B0's bound (`runs/b0-frontend-2.rst`). The B0 top's detailed routing took 6,360 markers in its first
-pass (b0-top-5: 7,283) and 1 h 34 min at 12 threads. B0's flat timing on
-b0-top-6 fails every boundary (50.2 to 60.7 ps at SS, 32.5 to 42.5 ps at FF),
-worse than b0-top-5's 42.6 ps: its ends are one top register,
-`u_reset_control.frontend_rst_n`, 36 ps ahead of the top's mean, and the
-tiles' scan chain heads on the weight table's gated trees. The chain-end rule
-above answers the second and has run only at the tree stage on scratch
-copies. A scratch move of the top's boundary registers to leaves nearer the
-top's mean was inconclusive and dropped: it compared each register's late
-arrival with the mean of early and late arrivals, which lies about 5% of the
-latency lower, so it found every leaf in reach too late.
-
-The scan shift simulation (`scripts/scan_shift.py`) passes on the reordered
-chains of b0-tile-2, b0-frontend-2 and b0-top-6, all 13 chains with the
-partitions' flops.
-
-`make signoff` is now a graph of release steps whose tools wait for their
-threads among 15 slots (`scripts/threads.sh`), so that the threads in flight
-never exceed the cores; it has not yet run end to end. A0's top was not
-rebuilt on 2026-12-28.
+The B0 top's row is b0-top-6's, on the partitions of b0-tile-2 and
+b0-frontend-2 (`runs/b0-top-6.rst`): its detailed routing took 6,360
+markers in its first pass (b0-top-5: 7,283) and 1 h 34 min at 12 threads
+(b0-top-5: 2 h). B0's flat timing on b0-top-6 fails every boundary (50.2 to
+60.7 ps at SS, 32.5 to 42.5 ps at FF), worse than b0-top-5's 42.6 ps: its
+ends are one top register, `u_reset_control.frontend_rst_n`, 36 ps ahead of
+the top's mean, and the tiles' scan chain heads on the weight table's gated
+trees. The chain-end rule above answers the second, and clean-2 is its
+first routed build.
 
 Continuous integration (`bash .ci/run`) passed in a fresh clone at commit
 8aa4c8a, the first with the thread slots, with an empty HOME in about 11
-minutes, beside the B0 top's sign-off run. The SDCs set no slew limit on clock
-paths, so the clock-pin slew is judged by the sign-off's own clock check
-alone.
+minutes. The SDCs set no slew limit on clock paths, so the clock-pin slew is
+judged by the sign-off's own clock check alone.
 
-| Target | Limit | Measured | Run | State |
+| Target | Limit | A0 (release 1.0, repeated by clean-2) | B0 | State |
 |---|---|---|---|---|
-| Throughput | 1 descriptor per cycle | 1.000 | bench workload | met |
-| Descriptor to estimate return | 13 cycles at most | 11 | bench workload | met |
-| Sweep of all 16,384 buckets | 6,000 cycles | 4,743 | bench workload | met |
-| Core clock, tile, routed, setup at SS | 0.8 ns | WNS +1.6 ps | tile-route-3, repeated by clean-1 | met |
-| Hold, tile, routed, FF | 8 ps uncertainty | +7.9 ps func, +7.4 ps shift | tile-route-3, repeated by clean-1 | met |
-| Core clock, front end, routed, setup at SS | 0.8 ns | WNS +0.1 ps after the swap ECO | frontend-route-2, repeated by clean-1 | met |
-| Hold, front end, routed, FF | 8 ps uncertainty | +7.2 ps func, +8.6 ps shift | frontend-route-2, repeated by clean-1 | met |
-| Core clock, top, routed, setup at SS | 0.8 ns | WNS +15.1 ps; flat +0.5 ps | top-route-8, repeated by clean-1 | met |
-| Hold, top, routed, FF | 8 ps uncertainty | +9.2 ps func, +11.6 ps shift (flow); flat +7.7 ps func, +8.6 ps shift | top-route-8, repeated by clean-1 | met |
-| Port-register skew at the top | 40 ps from the mean | 10.3 ps at SS | top-route-8, repeated by clean-1 | met |
-| Top clock tree across partition boundaries | 30 ps | front end 25.3 ps, tiles 17.2 to 23.5 ps at SS; 14.2 to 22.8 ps at FF (flat) | top-route-8, repeated by clean-1 | met |
-| Slew and load across the hierarchy | the kit's limits inside every level | no cell over (flat); no partition pin over the views' 160 ps or 10 fF in the sign-off (worst load 6.89 fF) | top-route-8 | met |
-| SLVT share per partition | 25% at most | tile 0.6%, front end 2.1% (final databases) | tile-route-3, frontend-route-2 | met |
-| Utilization of the final partitions | | tile 55.6%, front end 61.2% of the core, cells and SRAMs without fill | tile-route-3, frontend-route-2 | reported |
-| Static IR drop, partition share | 1% | passes in both partitions' runs | tile-route-3, frontend-route-2 | met (estimate: SRAM power as stated) |
-| Static IR drop, top share | 2% | 1.47% VDD, 1.11% VSS | top-route-8, repeated by clean-1 | met (estimate: SRAM power as stated) |
-| DRC and LVS | no marker beyond a stock block's | pass at every level | tile-route-3, frontend-route-2, top-route-8, repeated by clean-1 | met |
-| Partition utilization at RTL freeze | 51% | tile 51.2%, front end 51.0% | synthesis of the frozen RTL | met |
-| Top channels | 10 um at most | 9.72 um and 8.1 um | floorplan check | met |
-| Cells | about 117,000 planned | 83,039 (4 x 14,502 + 12,720 + 12,311) synthesized | synthesis of the frozen RTL | below plan; see below |
-| Coverage | 90% of lines and branches | 100% of 758 lines, 98.8% of 321 branches | `make function` at commit f1e0fd5 | met |
-| Mutants, top-level draw | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | `make function` at commit f1e0fd5 | met, two survivors listed below |
-| Mutants, tile draw | 26 of 30, 14 of 20 in control | 30 of 30, 16 of 20 | tile-route-3 | met |
-| Sign-off | `SIGNOFF PASS` at every level | A0 from one clean rebuild: the make's `--record` runs pass at the tile (27 checks), front end (28) and top (29), and `--release` at each (29, 29, 30). B0: the tile and front end pass (28 and 29; `--release` 30 each), and the B0 top passes at b0-top-5 (30 with `--record`, 31 with `--release`) | clean-1 at 5c32a3e; b0-top-5 at 57ad55a | met at every level of both revisions |
-| Four-state reset check | no control output unknown after reset | none at any level; self-test fails as it should | `make four-state` at commit dbc241a | met |
-| Scan shift simulation | every chain flushes | tile 4 chains (574, 574, 574, 572), front end 4 chains (546, 546, 546, 545), top 5 chains (3,753, 3,753, 3,753, 3,742, 82 with the partitions' flops); self-test catches all three broken copies | `make scan-shift` on the final netlists of top-route-8 and of clean-1's A0 build | met |
-| Flat timing across the levels | setup at SS, hold at SS and FF, both modes, slew and load, boundaries within 30 ps | A0: all four sessions pass. B0: setup, hold, slew and load pass in all four; the boundaries fail, at best (b0-top-5) the front end's 42.6 ps at SS, at b0-top-6 every boundary (50.2 to 60.7 ps at SS, 32.5 to 42.5 ps at FF) | `make own-checks` on clean-1's A0 build; `make flat-timing` on b0-top-5's and b0-top-6's B0 builds | met for A0, open for B0 |
-| B0 utilization of A0's outline | 55% (the check allows 0.5 points) | tile 53.81%, front end 55.33% (synthesis) | the utilization step of b0-tile-2's and b0-frontend-2's sign-off runs | met at the front end; open at the tile, whose B0 logic fills 1.2 points less, and no logic is added to reach a size. The script prints the shortfall as a miss, open while `signoff/pending` lists it |
-| B0 final utilization of the partitions | B0's bound of 66% of the core (the drop's 55% and A0's 11 points) | tile 58.1%, front end 65.8% (cells and SRAMs of the routed database) | b0-tile-2, b0-frontend-2 (`scripts/area_classes.tcl`) | met; the release run is to confirm it with the SRAM hold margin |
+| Throughput | 1 descriptor per cycle | 1.000 (bench workload) | 1 (sign-off bench, b0 levels) | met in both |
+| Descriptor to estimate return | 13 cycles at most | 11 | 11 | met in both |
+| Sweep of all 16,384 buckets | 6,000 cycles | 4,743 | 4,631 (one B0 case 5,552, see open items) | met in both; B0 case listed |
+| Core clock, tile, routed, setup at SS | 0.8 ns | +1.6 ps | flow +1.1 ps (clean-2); sign-off pending in clean-2 | A0 met; B0 open until its release run |
+| Hold, tile, routed, FF | 8 ps uncertainty | +7.7 ps func, +7.4 ps shift | flow +10.7 ps func, +9.1 ps shift (clean-2) | A0 met; B0 open until its release run |
+| Core clock, front end, routed, setup at SS | 0.8 ns | +0.3 ps at sign-off | sign-off -0.23 ps (clean-2); +2.0 ps with `eco/b0/68` on a copy | A0 met; B0 missed in clean-2 |
+| Hold, front end, routed, FF | 8 ps uncertainty | +7.2 ps func, +8.6 ps shift | +10.1 ps func and shift (clean-2) | met in both |
+| Core clock, top, routed, setup at SS | 0.8 ns | +15.1 ps at sign-off; flat +0.5 ps | +20.4 ps at sign-off (b0-top-6); flat +3.4 ps | met in both |
+| Hold, top, routed, FF | 8 ps uncertainty | +9.2 ps func, +11.6 ps shift; flat +7.7 ps func, +8.6 ps shift | +9.4 ps (b0-top-6); flat +5.2 ps | met in both |
+| Port-register skew at the top | 40 ps from the mean | 10.3 ps at SS | passes in b0-top-6's sign-off | met in both |
+| Top clock tree across partition boundaries | 30 ps | front end 25.3 ps, tiles 17.2 to 23.5 ps at SS; 14.2 to 22.8 ps at FF (flat) | best b0-top-5: front end 42.6 ps at SS; b0-top-6: 50.2 to 60.7 ps at SS | A0 met; B0 open (`b0-flat-timing`) |
+| Slew and load across the hierarchy | the kit's limits inside every level | no cell over (flat); worst partition-pin load 6.89 fF | no cell over (flat, b0-top-6) | met in both |
+| SLVT share per partition | 25% at most | tile 0.6%, front end 2.1% | the ECO took 17 tile cells and 4 front-end cells to SLVT (clean-2); the share check passes in every B0 sign-off of 1.0 | met in both |
+| Utilization of the final partitions | A0's flow bound 62%, B0's 66% | tile 55.6%, front end 61.2% | tile 58.1%, front end 65.98% (clean-2) | met in both |
+| B0 utilization of A0's outline | 55% (the check allows 0.5 points) | | tile 53.81%, front end 55.33% (synthesis) | open at the B0 tile (`b0-utilization`): its logic fills 1.2 points less, and none is added to reach a size |
+| Static IR drop, partition share | 1% | passes in both partitions' runs | passes in both partitions' runs (clean-1) | met in both (estimate: SRAM power as stated) |
+| Static IR drop, top share | 2% | 1.47% VDD, 1.11% VSS | 0.41%, 0.38% spread check (b0-top-3); sign-off IR passes (b0-top-6) | met in both (estimate) |
+| DRC and LVS | no marker beyond a stock block's | pass at every level | pass at every level (clean-1, b0-top-6) | met in both |
+| Partition utilization at RTL freeze | 51% | tile 51.2%, front end 51.0% | | met |
+| Top channels | 10 um at most | 9.72 um and 8.1 um | the same floorplan | met in both |
+| Cells | about 117,000 planned | 83,039 synthesized | 90,760 (4 x 15,797 + 14,004 + 13,568, the sign-off runs' synthesis counts) | below plan; see below |
+| Coverage | 90% of lines and branches | 100% of 758 lines, 98.8% of 321 branches | passes in every B0 level's sign-off | met in both |
+| Mutants, top-level draw | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | passes in B0's sign-off; one survivor listed | met in both |
+| Sign-off | `SIGNOFF PASS` at every level | every level, `--release` too (clean-1) | every level passed in 1.0's runs; in clean-2 the B0 front end fails slack | A0 met; B0 open until its release run |
+| Four-state reset check | no control output unknown after reset | none at any level | none at any level (b0-top-3) | met in both |
+| Scan shift simulation | every chain flushes | 13 chains (top-route-8, clean-1) | 13 chains on b0-top-6's reordered chains | met in both |
+| Flat timing across the levels | setup at SS, hold at SS and FF, both modes, slew and load, boundaries within 30 ps | all four sessions pass | setup, hold, slew and load pass; the boundaries fail | A0 met; B0 open (`b0-flat-timing`) |
 
-The tile's and the front end's figures come from their runs tile-route-3 and
-frontend-route-2 at commit fb2447c, and the top's from run top-route-8, placed
-from the scripts of commit af0d322 and built from the tree stage on with those
-of commit 4ac0036 (`runs/top-route-8.rst`). Clean-1 rebuilt all three from
-commit 5c32a3e to the same databases, and its sign-off runs renewed the
-partitions' rows of `runs/signoff.csv`. B0's partition figures come from
-clean-1, and its top's and flat figures from b0-top-5, whose `--record` run
-at commit 57ad55a renewed the B0 top's rows of `runs/signoff.csv`
-(`runs/b0-top-5.rst`). Run records are in `runs/`. `runs/aca_top_b0_routed.png`
-shows b0-top-6's GDS, drawn by `flow/layout_image.py` in its image stage.
+The A0 figures come from tile-route-3, frontend-route-2 and top-route-8
+(commits fb2447c, af0d322 and 4ac0036), rebuilt by clean-1 at 5c32a3e and
+again by clean-2 at 4df69ff. The B0 figures name their runs; b0-tile-2,
+b0-frontend-2 and b0-top-6 were built at 5076c04 on 2026-12-28 without
+`eco/b0/66` to `68`'s later parts, and clean-2 at 4df69ff without `eco/b0/68`.
+`runs/aca_top_b0_routed.png` shows b0-top-6's GDS, drawn by
+`flow/layout_image.py` in its image stage.
 
 `BUCKETS_PER_WORD` is 8, the largest accepted value, because the first
 synthesis came to 79,208 cells in all, below the planned 117,000, and the
 parameter can only lower it.
-
-### Release 1.0
-
-Release 1.0 is commit 6ef0477, named by its commit alone. At that
-commit every level of both revisions gives `SIGNOFF PASS` with `--release`
-(A0's tile, front end and top and B0's tile and front end in clean-1, B0's
-top in b0-top-5 at 57ad55a, on the same inputs). Revision A0 is signed off,
-with its own checks passing. Revision B0 is not signed off as a design: its
-flat timing at SS (the front end's boundary, 42.6 ps against 30 ps), the B0
-front end's final utilization (67.3% against 62%) and the B0 tile's
-utilization (53.8% against 55%) stay open in `signoff/pending`.
 
 ### RTL freeze
 
@@ -163,6 +146,21 @@ cells and SRAMs fill 51% of each partition's core (`doc/floorplan.rst`).
 
 Open items:
 
+- Release 1.1 is not made: revision B0 is not signed off. Its release run
+  clean-2 at 4df69ff cannot give it, because its B0 front end misses setup
+  at sign-off by 0.23 ps; `eco/b0/68` answers that on a copy, and a new
+  release run at a commit with it is needed. Its B0 top and B0's own checks
+  are recorded in `runs/clean-2.rst` as far as the run got.
+- `make signoff` takes more than six hours on this machine. The two tops'
+  12-thread routers can't overlap within 15 slots, and the slot queue lets no
+  stage pass an earlier one of its priority, so the machine stood at a load of
+  2 to 4 for long stretches of clean-2 (`runs/clean-2.rst`, Scheduling). A
+  plan that meets six hours is not written.
+- A0's swap ECO has the fault that `eco/b0/68` fixes in B0 (no setup margin);
+  A0 stays as released, and its front end passes sign-off at +0.277 ps.
+- In clean-2's B0 tile 65 hold buffers sit on flop outputs into XNOR2 gates
+  of the weight logic, a group that b0-tile-2 did not have; their paths were
+  not followed further.
 - Top detailed routing takes 1.5 to 2.2 hours at 12 threads (five to seven
   passes, 5,400 to 6,700 markers in the first), most of them M2 and M3
   spacing in the top logic.
@@ -240,6 +238,8 @@ Verilator, KLayout and, for `make model`, rumur.
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of every level in `build/handoff/` |
 | `make four-state`, `make scan-shift`, `make flat-timing` | the own checks: four-state reset simulation, scan shift through every chain, flat timing of the hierarchy |
 | `make check-final-LEVEL` | the floorplan, utilization and SLVT checks on the final database |
+| `scripts/compare_builds.py` | compares two builds' final files, or one build with a list of digests (`--digest`, `--against`) |
+| `make area-LEVEL` | cell area by origin and hold buffers by path of a level's stages |
 
 Each stage keeps a digest of its inputs, so it runs again only when their
 content changes. `build/` holds every result and can be removed at any time.
