@@ -239,6 +239,9 @@ module aca_tb;
   longint window_start = -1;
   int     window_length = 0;
   int     exact_1500 = 0;
+  bit     sweep_counting = 1'b0;
+  int     sweep_slots = 0;
+  int     sweep_idle_slots = 0;
 
   // Model reset
   task automatic model_core_reset();
@@ -1251,9 +1254,32 @@ module aca_tb;
 
     set_traffic(TRAFFIC_LINE);
     wait_cycles(200);
-    $display("workload: epoch tick, sweep with line-rate traffic");
-    tick();
+    $display("workload: epoch tick, sweep with one idle slot in every 21");
+
+    // Queue groups of 20 traffic slots and one idle slot, the tick in the first slot
+    for (int group = 0; group < 600; group++)
+      for (int slot = 0; slot < 21; slot++) script_push((slot < 20) ? 2 : 0, '0, 14'd0, group == 0 && slot == 0);
+
+    // Count the idle slots that the sweep is given, from the slot of the tick
+    sweep_counting = 1'b1;
+    sweep_slots = 0;
+    sweep_idle_slots = 0;
+    fork
+      begin
+        do @(posedge core_clk); while (epoch_tick !== 1'b1);
+        while (sweep_counting) begin
+          sweep_slots++;
+          if (desc_valid !== 1'b1) sweep_idle_slots++;
+          @(posedge core_clk);
+        end
+      end
+    join_none
     wait_sweep_done(12000);
+    sweep_counting = 1'b0;
+    script.delete();
+    $display("workload: %0d idle slots in %0d during the sweep", sweep_idle_slots, sweep_slots);
+    if (21 * sweep_idle_slots > sweep_slots + 20)
+      fail($sformatf("traffic left %0d idle slots in %0d, more than one in 21", sweep_idle_slots, sweep_slots));
     $display("FIGURE sweep_cycles %0d", sweep_done_cycle - sweep_tick_cycle);
     if (sweep_done_cycle - sweep_tick_cycle > 6000) fail("sweep took more than 6,000 cycles");
     wait_cycles(300);
