@@ -448,7 +448,8 @@ margin (run b0-top-1).
    * - both
      - ``scan_in``, ``scan_out``
      - 650
-     - chain links between partitions, timed like the row bus
+     - chain links, timed like the row bus; the front end's ``scan_in``
+       comes from the top's ports ``scan_in[3:0]``
 
 ``core_rst_n`` is a registered synchronous input at the partitions and gets the
 normal budget. In shift every port of a partition gets 5,000 ps in and out.
@@ -456,12 +457,15 @@ normal budget. In shift every port of a partition gets 5,000 ps in and out.
 The minimum delays follow from the same register-to-register paths. The
 launching register outside the partition gives at least 20 ps of
 clock-to-output at the fast corner, so every partition input but the
-descriptor takes a minimum input delay of 20 ps, and every partition output
+descriptor and the front end's scan inputs takes a minimum input delay of
+20 ps, and every partition output
 must hold its data for 20 ps (a minimum output delay of -20 ps). With a
 minimum of 0 ps, the tile's input registers, whose clock arrives up to 190 ps
 after the pin at the slow corner, missed hold by up to 14 ps at the fast corner
-(run tile-route-1). The descriptor comes from outside the block and keeps a
-minimum of 0 ps. The flat timing across the levels checks both sides.
+(run tile-route-1). The descriptor and the front end's ``scan_in``, which
+the top joins to its own ports ``scan_in[3:0]`` with no register between,
+come from outside the block and keep a minimum of 0 ps. The flat timing
+across the levels checks both sides.
 
 Top budgets
 -----------
@@ -785,7 +789,7 @@ two gated trees does. The remaining scan links join registers of different
 clock gates (the weight table's classes in the tile, the configuration
 classes in the front end), whose trees differ by 15 to 42 ps at FF. The
 input ports' buffers follow from the ports' minimum delay of 20 ps after the
-mean arrival (0 ps for the descriptor), against registers that the tree
+mean arrival (0 ps for the descriptor and the front end's scan inputs), against registers that the tree
 clocks up to 20 ps after the mean. The SRAM inputs need their 50 ps hold
 against an SRAM clock buffer that hangs above a leaf, 41 ps after the
 launching registers in the tile.

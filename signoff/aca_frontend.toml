@@ -44,6 +44,13 @@ name = "desc_*"
 modes = ["func"]
 input_ns = [0.0, 0.40]
 
+# The scan chain heads come from the top's input ports scan_in[3:0] with no register between, so
+# they take the top's 0 ps minimum.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.65]
+
 # Row ports run between partitions: each side keeps 150 ps, so 650 ps lie outside.
 # The launching register outside gives at least 20 ps.
 [[timing.port]]
@@ -54,6 +61,11 @@ output_ns = [0.0, 0.65]
 
 [[timing.port]]
 name = "desc_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "scan_in*"
 modes = ["shift"]
 input_ns = [0.0, 5.0]
 

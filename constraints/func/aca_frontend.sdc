@@ -15,9 +15,11 @@ source [file join [file dirname [info script]] .. shared.sdc]
 source [file join [file dirname [info script]] .. sram.sdc]
 
 # Port budgets
-# Every partition port but the descriptor runs between registers of two levels. The launching
-# register gives at least 20 ps of clock-to-output at the fast corner, so inputs take a minimum
-# delay of 20 ps and outputs must hold their data for 20 ps; the flat timing checks both sides.
+# Every partition port but the descriptor and the scan inputs runs between registers of two levels.
+# The launching register gives at least 20 ps of clock-to-output at the fast corner, so those inputs
+# take a minimum delay of 20 ps and outputs must hold their data for 20 ps; the flat timing checks
+# both sides. The descriptor and the scan inputs come from the top's input ports, whose minimum is
+# 0 ps, with no register between.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
@@ -51,8 +53,8 @@ set control_outputs [get_ports {cfg_ready cfg_rdata* sweep_ready rpt_valid rpt_d
 set_output_delay {*}$outside -max 400 $control_outputs
 set_output_delay {*}$outside -min -20 $control_outputs
 
-# Scan chain links
+# Scan chain heads from the top's input ports scan_in[3:0], and chain ends to the first tile
 set_input_delay {*}$outside -max 650 [get_ports scan_in*]
-set_input_delay {*}$outside -min 20 [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 650 [get_ports scan_out*]
 set_output_delay {*}$outside -min -20 [get_ports scan_out*]
