@@ -49,7 +49,8 @@ threads_aca_frontend := 8
 threads_aca_frontend_5_3_eco_plan := 6
 threads_aca_frontend_5_3_eco := 6
 threads_aca_top := 8
-threads_aca_top_5_2_route := 12
+# Each top's router takes 7 threads, so that the routers of both revisions run side by side in 14 slots
+threads_aca_top_5_2_route := 7
 
 # Run one of the own OpenROAD stages, with its log under the level's folder
 stage_threads = $(or $(threads_$(1)_$(2)),$(threads_$(1)),$(THREADS))
@@ -203,8 +204,8 @@ ci:
 # A0's final database of that level (frozen), so each waits for them. Every check runs, and any failure fails
 # the target at the end. build/release.log gives each step's start and end.
 RELEASE_JOBS ?= 16
-# Sign-off runs hold three slots, so that one fits beside a top's 12-thread router. Each run is mostly one
-# process, and with four slots held it kept the next top stage waiting in the 1.1 release run.
+# Sign-off runs hold three slots, so that one fits beside a top's router and an 8-thread stage. Each run is
+# mostly one process, and with four slots held it kept the next top stage waiting in a release run.
 RELEASE_SIGNOFF_JOBS ?= 3
 own_checks := four-state scan-shift scan-shift-self-test flat-timing flat-timing-self-test vt-share-self-test ir-spread \
   ir-spread-self-test \

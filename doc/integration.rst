@@ -504,13 +504,16 @@ it reads exists: a revision's top once its own partitions' views exist (B0's
 top also once A0's top floorplan, whose outline and pins it takes, exists), a
 level's sign-off run once its own final database exists, and each
 revision's own checks once its hand-off views exist. Every tool run waits for
-its threads among 15 slots (``scripts/threads.sh``, first come first served;
-``ACA_SLOTS`` and ``ACA_SLOT_DIR`` set the count and the folder), so the
-threads in flight never exceed the machine's 15 cores. The tops' stages take
-their turn first, then the partitions', then the sign-off runs and own
-checks (``ACA_PRIORITY``), each in the order they asked. ``SIGNOFF_JOBS`` (4)
-sets the jobs inside a sign-off run, and ``RELEASE_SIGNOFF_JOBS`` (3) those of
-the release's runs, so that one fits beside a top's 12-thread router.
+its threads among 15 slots (``scripts/threads.sh``; ``ACA_SLOTS`` and
+``ACA_SLOT_DIR`` set the count and the folder), so the threads in flight never
+exceed the machine's 15 cores. The tops' stages take their turn first, then
+the partitions', then the sign-off runs and own checks (``ACA_PRIORITY``),
+each in the order they asked. A stage may start ahead of earlier ones that
+don't fit in the free slots, until one of those has waited 30 minutes
+(``ACA_PASS_LIMIT``, in seconds); from then on nothing passes it. Each top's
+router takes 7 threads, so that both revisions' routers run side by side.
+``SIGNOFF_JOBS`` (4) sets the jobs inside a sign-off run, and
+``RELEASE_SIGNOFF_JOBS`` (3) those of the release's runs.
 ``SIGNOFF_RECORD=--record`` makes each sign-off run write its figures into
 ``runs/signoff.csv``.
 ``build/release.log`` gives each step's start and end.

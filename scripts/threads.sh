@@ -4,7 +4,9 @@
 # Run a command once its threads fit beside those of the commands already running
 # Usage: [ACA_PRIORITY=N] threads.sh COUNT COMMAND [ARGUMENT ...]
 # Commands take their turns by priority (ACA_PRIORITY, 1 to 9, 5 by default, lower first) and within one
-# priority in the order they asked, so a large stage is never passed over by small ones of its priority.
+# priority in the order they asked. A command may start ahead of earlier ones that don't fit in the free
+# slots, unless one of them has waited ACA_PASS_LIMIT seconds (1,800 by default): from then on nothing passes
+# it, so a large stage waits at most that long for small ones.
 # A slot held by a process that is gone is freed at the next look.
 set -u
 count=$1
@@ -17,6 +19,7 @@ if (( count > slots )); then
 fi
 mkdir -p "$folder/held" "$folder/queue"
 priority=${ACA_PRIORITY:-5}
+pass_limit=${ACA_PASS_LIMIT:-1800}
 if [[ ! $priority =~ ^[1-9]$ ]]; then
   echo "threads: priority $priority is not 1 to 9" >&2
   exit 2
@@ -39,15 +42,25 @@ while true; do
       rm -f "$entry"
     fi
   done
-  first=""
+  # Walk the queue in turn order: this ticket goes if it fits and no earlier ticket fits or has waited too long
+  go=0
+  now=$(date +%s)
   for entry in $(ls "$folder/queue" | sort); do
-    if kill -0 "${entry##*-}" 2> /dev/null; then
-      first=$entry
+    if ! kill -0 "${entry##*-}" 2> /dev/null; then
+      rm -f "$folder/queue/$entry"
+      continue
+    fi
+    if [ "$entry" = "$ticket" ]; then
+      (( used + count <= slots )) && go=1
       break
     fi
-    rm -f "$folder/queue/$entry"
+    asked=${entry#*-}
+    asked=${asked%-*}
+    if (( used + $(cat "$folder/queue/$entry" 2> /dev/null || echo 0) <= slots || now - asked / 1000000000 >= pass_limit )); then
+      break
+    fi
   done
-  if [ "$first" = "$ticket" ] && (( used + count <= slots )); then
+  if (( go )); then
     echo "$count" > "$folder/held/$$"
     rm -f "$folder/queue/$ticket"
     flock -u 9
