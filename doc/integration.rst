@@ -216,6 +216,9 @@ minimum length given in the specification's Clocks and resets section.
 After a core reset the SRAMs are cleared. Count as edge 0 the first rising edge
 of ``core_clk`` at which ``core_rst_n`` is sampled high. The first descriptor
 acted on is the one sampled on edge 133, or on edge 131 with ``scan_mode`` at 1.
+The APB side learns the end of the clear through a two-flop synchronizer, so
+an access to a core register that ends up to about four ``apb_pclk`` cycles
+after edge 133 can still end with ``apb_pslverr``.
 
 Port budgets
 ------------
@@ -345,14 +348,16 @@ epoch. The epoch number restarts at 0 after a core reset.
 A report of a heavy flow arrives at most once per reporting epoch. A report
 that finds the queue full is not lost for good, because the flow asks again
 with its next heavy packet, but reports are delayed as long as the host holds
-``m_axis_tready`` low. The block holds 65 reports before it refuses one.
+``m_axis_tready`` low. The block holds 64 reports, or 65 when the stream
+stalls on a report packet, before it refuses one.
 
 Registers
 ---------
 
 Every register is 32 bits wide, and a write must use ``apb_pstrb`` 4'b1111.
 While the core is in reset, including the post-reset clear, every access to a
-core register ends with ``apb_pslverr``. ``ID`` lives in the APB domain and
+core register ends with ``apb_pslverr`` once ``core_clk`` runs; with
+``core_clk`` stopped an access waits. ``ID`` lives in the APB domain and
 answers during a core reset.
 
 Revision A0

@@ -348,7 +348,9 @@ Registers
 ---------
 
 Addresses are byte offsets on APB. Every register is 32 bits wide. Reserved
-bits read as zero.
+bits read as zero. A write to a read-only register and a read of the
+write-only ``INJECT`` end normally and change nothing; ``INJECT`` reads as
+zero.
 
 .. list-table::
    :header-rows: 1
@@ -470,9 +472,15 @@ Requests that meet
    * - Report and sweep packet ready together
      - the sweep packet goes first; packets never interleave
    * - Epoch tick or ``EPOCH_NOW`` during a sweep
-     - ignored and counted in ``TICKS_MISSED``
+     - ignored and counted in ``TICKS_MISSED``; a tick with
+       ``CTRL.EPOCH_ENABLE`` clear is ignored and not counted, during a sweep
+       too
    * - APB access to a core register during a core reset
-     - ends with ``apb_pslverr``; reads return zero; nothing is written
+     - ends with ``apb_pslverr`` once ``core_clk`` runs, and waits while it is
+       stopped; reads return zero; nothing is written; the end of the
+       post-reset clear reaches the APB side through a two-flop synchronizer,
+       so an access that ends up to about four ``apb_pclk`` cycles after edge
+       133 still ends with ``apb_pslverr``
    * - APB access to ``ID`` during a core reset
      - ends normally
    * - Core reset during an APB access
@@ -481,8 +489,9 @@ Requests that meet
    * - APB reset during an access
      - the access is abandoned; a write may or may not have been performed
    * - Core reset during a sweep packet
-     - ``m_axis_tvalid`` falls without ``m_axis_tlast``; no epoch is
-       exported again
+     - ``m_axis_tvalid`` falls without ``m_axis_tlast`` by the fourth rising
+       edge of ``core_clk`` after ``core_rst_n`` falls; a beat taken before
+       then is a correct beat of the cut packet; no epoch is exported again
    * - Descriptor during the post-reset clear
      - dropped; no return
 

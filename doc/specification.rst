@@ -379,7 +379,9 @@ or above ``THRESH_PACKETS``. ``est_heavy`` is the OR of the two.
 Reported-flag table and reports
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The host is told of each heavy flow once per reporting epoch. The flag table
+The host is told of each heavy flow at most once per reporting epoch; flows
+that share a flag index share one flag, so only the first of them to ask is
+reported in that epoch. The flag table
 holds 8,192 flags in one fakeregfile_128x64. The flag index of a descriptor is
 ``{row1_index[1:0], row0_index[10:0]}``: bits 12:6 address the SRAM word and
 bits 5:0 select the flag.
@@ -412,8 +414,9 @@ The report queue holds 64 reports of 128 bits in two fakeregfile_64x64, one for
 each half. A report leaves on ``rpt_data`` as two consecutive beats,
 ``rpt_last`` on the second, at up to two beats in three cycles. An entry counts
 as taken when its last beat is taken. One report can wait in the export path
-beyond the queue, so with ``m_axis_tready`` held low the block holds 65
-reports before it refuses one.
+beyond the queue when the stream stalls on a report packet: with
+``m_axis_tready`` held low the block holds 65 reports before it refuses one if
+the stall is on a report packet, and 64 if it is on a sweep packet.
 
 .. list-table:: Report
    :header-rows: 1
@@ -466,7 +469,8 @@ or on a write of 1 to ``CTRL.EPOCH_NOW``. The top then increments
 cycle after the tick or the request is seen, and the first sweep request
 follows one cycle later. The front end needs no epoch signal, because its flag
 table is cleared by the last sweep operation. A tick and a
-request in the same cycle end one epoch. A tick or request while a sweep is
+request in the same cycle end one epoch, and count one miss during a sweep. A
+tick or request while a sweep is
 running is ignored and counted in ``TICKS_MISSED``. The sweep runs, and
 ``STATUS.SWEEP_BUSY`` is set, from the epoch start until all 256 operations have
 been accepted and the last beat has left the export buffer. Ticks and requests
@@ -477,7 +481,13 @@ exported. Updates after it count in the new epoch.
 
 The top requests a sweep operation whenever every tile's sweep buffer and its
 own export buffer have room for one more operation. The export buffer holds
-the beats of three sweep operations. With ``m_axis_tready`` high and at least
+the beats of three sweep operations. An operation counts against the tiles
+from its acceptance by the front end until the export buffer captures its last
+beat, at most two at a time, and against the export buffer's 48 beats, 16 for
+each operation, from its acceptance until each beat has left it.
+``sweep_valid`` is a register set from those counts as they stand after each
+edge, so it rises on the edge that makes room: the one that captures an
+operation's last beat or sends the beat that frees the space. With ``m_axis_tready`` high and at least
 one idle slot in every 21 consecutive slots, the sweep ends within 6,000 cycles
 of the epoch start.
 
@@ -566,9 +576,15 @@ and each partition registers it once more at its ``core_rst_n`` input.
      - the core side of the crossing must see it through its synchronizer
 
 While the core is in reset, including the post-reset clear, accesses to core
-registers end with ``apb_pslverr``, ``m_axis_tvalid`` is low, descriptors are
-dropped without a return, and ``est_valid`` is low. A packet cut by the reset
-is not finished. An APB reset alone ends any access in flight without a
+registers end with ``apb_pslverr`` once ``core_clk`` runs (with ``core_clk``
+stopped an access waits), ``m_axis_tvalid`` is low, descriptors are dropped
+without a return, and ``est_valid`` is low. The synchronized reset reaches the
+output registers through registers, so ``m_axis_tvalid`` and ``est_valid`` can
+still be high and change until the fourth rising edge of ``core_clk`` after
+``core_rst_n`` falls, and are low from then on: a beat taken before then is a
+correct beat of the packet that the reset cuts, and a return then belongs to a
+descriptor sampled before the reset. A packet cut by the reset is not
+finished. An APB reset alone ends any access in flight without a
 response and leaves the core registers as they are.
 
 Modes
