@@ -130,7 +130,7 @@ check-final-$(1): $(BUILD)/$(1)/6_final.odb
 # Constraints and taps by signoff
 early-$(1): $(BUILD)/$(1)/3_2_place.odb
 	@test -f signoff/$(1).toml || { echo "early-$(1): signoff/$(1).toml is missing"; exit 1; }
-	signoff run signoff/$(1).toml --early $$<
+	$(gate) $(SIGNOFF_JOBS) signoff run signoff/$(1).toml --early $$<
 
 .PHONY: synth-$(1) floorplan-$(1) pdn-$(1) scan-$(1) place-$(1) check-$(1) check-final-$(1) early-$(1)
 endef
@@ -180,21 +180,24 @@ trace:
 	python3 model/make_trace.py
 
 function:
-	signoff run signoff/aca_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/function
+	$(gate) $(SIGNOFF_JOBS) signoff run signoff/aca_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/function
 
 # Early sign-off of a level that CI does not place, on its synthesized netlist
 early-synth-%: $(BUILD)/%/1_synth.v
-	signoff run signoff/$*.toml --early $< -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$*.early
+	$(gate) $(SIGNOFF_JOBS) signoff run signoff/$*.toml --early $< -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$*.early
 
-# The test command of continuous integration
+# The test command of continuous integration, for both revisions: signoff's function run (lock, design, bench,
+# coverage, mutants), the tile through global placement with its own checks and early run, and the early runs of
+# the front end and the top on their synthesized netlists. The steps are prerequisites of one make, so that each
+# stage and B0's tree are made once; they run side by side, each tool in its thread slots, every step runs even
+# when another fails, and the target fails if any did.
+CI_JOBS ?= 8
+ci_steps := function check-aca_tile early-aca_tile early-synth-aca_frontend early-synth-aca_top \
+  b0-function b0-early-aca_tile b0-early-synth-aca_frontend b0-early-synth-aca_top
+
 ci:
-	@echo "ci: function of the RTL and the bench"
-	$(MAKE) --no-print-directory function
-	@echo "ci: row tile through global placement"
-	$(MAKE) --no-print-directory place-aca_tile check-aca_tile early-aca_tile
-	@echo "ci: front end and top on their synthesized netlists"
-	$(MAKE) --no-print-directory early-synth-aca_frontend early-synth-aca_top
-	@echo "ci: done"
+	@$(MAKE) --no-print-directory -k -O -j $(CI_JOBS) $(ci_steps) && echo "ci: done" \
+	  || { echo "ci: failed"; exit 1; }
 
 # Every level of both revisions from a clean checkout to GDS, then the sign-off runs and the own checks
 # Each step of the release starts as soon as what it reads exists, and its tools wait for their threads in the

@@ -99,8 +99,21 @@ $(b0_utilization_targets): b0-utilization-%: b0-synth-%
 
 # Function of B0's RTL and bench
 b0-function: b0-src
-	signoff run signoff/b0/aca_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
+	$(gate) $(SIGNOFF_JOBS) signoff run signoff/b0/aca_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
 	  --out $(b0_dir)/signoff/function
+
+# Early sign-off of the placed B0 tile and of B0 levels on their synthesized netlists, as A0's in CI
+.PHONY: b0-early-aca_tile $(foreach level,$(b0_levels),b0-early-synth-$(level))
+
+# B0's tile floorplan follows A0's
+b0-early-aca_tile: b0-src $(BUILD)/aca_tile/2_1_floorplan.odb
+	@$(b0_make) place-aca_tile check-aca_tile
+	$(gate) $(SIGNOFF_JOBS) signoff run signoff/b0/aca_tile.toml --early $(b0_dir)/build/aca_tile/3_2_place.odb \
+	  -j $(SIGNOFF_JOBS) --out $(b0_dir)/signoff/aca_tile.early
+
+b0-early-synth-%: b0-synth-%
+	$(gate) $(SIGNOFF_JOBS) signoff run signoff/b0/$*.toml --early $(b0_dir)/build/$*/1_synth.v -j $(SIGNOFF_JOBS) \
+	  --out $(b0_dir)/signoff/$*.early
 
 # Sign-off run of one level on its final database, with the utilization check of a partition
 b0_signoff_targets := $(foreach level,$(b0_levels),b0-signoff-$(level))
