@@ -130,7 +130,7 @@ check-final-$(1): $(BUILD)/$(1)/6_final.odb
 # Constraints and taps by signoff
 early-$(1): $(BUILD)/$(1)/3_2_place.odb
 	@test -f signoff/$(1).toml || { echo "early-$(1): signoff/$(1).toml is missing"; exit 1; }
-	$(gate) $(SIGNOFF_JOBS) signoff run signoff/$(1).toml --early $$<
+	$(gate) $$(SIGNOFF_JOBS) signoff run signoff/$(1).toml --early $$< -j $$(SIGNOFF_JOBS)
 
 .PHONY: synth-$(1) floorplan-$(1) pdn-$(1) scan-$(1) place-$(1) check-$(1) check-final-$(1) early-$(1)
 endef
