@@ -103,7 +103,8 @@ b0-function: b0-src
 	  --out $(b0_dir)/signoff/function
 
 # Early sign-off of the placed B0 tile and of B0 levels on their synthesized netlists, as A0's in CI
-.PHONY: b0-early-aca_tile $(foreach level,$(b0_levels),b0-early-synth-$(level))
+b0_early_synth_targets := $(foreach level,$(b0_levels),b0-early-synth-$(level))
+.PHONY: b0-early-aca_tile $(b0_early_synth_targets)
 
 # B0's tile floorplan follows A0's
 b0-early-aca_tile: b0-src $(BUILD)/aca_tile/2_1_floorplan.odb
@@ -111,7 +112,7 @@ b0-early-aca_tile: b0-src $(BUILD)/aca_tile/2_1_floorplan.odb
 	$(gate) $(SIGNOFF_JOBS) signoff run signoff/b0/aca_tile.toml --early $(b0_dir)/build/aca_tile/3_2_place.odb \
 	  -j $(SIGNOFF_JOBS) --out $(b0_dir)/signoff/aca_tile.early
 
-b0-early-synth-%: b0-synth-%
+$(b0_early_synth_targets): b0-early-synth-%: b0-synth-%
 	$(gate) $(SIGNOFF_JOBS) signoff run signoff/b0/$*.toml --early $(b0_dir)/build/$*/1_synth.v -j $(SIGNOFF_JOBS) \
 	  --out $(b0_dir)/signoff/$*.early
 
