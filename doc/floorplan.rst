@@ -794,6 +794,21 @@ clocks up to 20 ps after the mean. The SRAM inputs need their 50 ps hold
 against an SRAM clock buffer that hangs above a leaf, 41 ps after the
 launching registers in the tile.
 
+Routed hold ECO
+~~~~~~~~~~~~~~~
+
+The tree stage repairs hold on placement parasitics, and routing can take
+more than its 12 ps margin from a path that ends on a late leaf. In run
+clean-3 the B0 front end's scan chain heads, behind the 0 ps scan inputs,
+lost 16 to 18 ps that way and missed hold by up to 4.6 ps at FF. So the ECO
+stage, after its threshold-voltage swaps, extracts the routed parasitics,
+times each mode at FF in a session of its own, and puts BUFx2 delay buffers
+in front of every register input that misses hold, one for every 9 ps needed
+to reach a 4 ps margin. The buffers' nets are routed in an incremental pass.
+A level that meets hold after routing is left as routed, and 40 or more
+missing endpoints stop the stage, since that is a tree or budget fault
+rather than an ECO's work.
+
 Port register spread
 ~~~~~~~~~~~~~~~~~~~~
 

@@ -47,13 +47,17 @@ $(BUILD)/$(1)/5_2_route.odb: $(BUILD)/$(1)/5_2_route.digest
 
 route-$(1): $(BUILD)/$(1)/5_2_route.odb
 
-# Repair what the extracted parasitics still miss in either mode, and route the changes
+# Repair what the extracted parasitics still miss in either mode: setup by threshold-voltage swaps, then hold
+# misses by delay buffers, whose nets are routed in an incremental pass
 $(BUILD)/$(1)/5_3_eco.digest: FORCE | $(BUILD)/$(1)/5_2_route.odb
-	$$(call digest,$(BUILD)/$(1)/5_2_route.odb flow/eco.tcl flow/eco_apply.tcl $(back_end_files) $$(call settings_files,$(1)) $$(call sdc_files,$(1)))
+	$$(call digest,$(BUILD)/$(1)/5_2_route.odb flow/eco.tcl flow/eco_apply.tcl flow/hold_eco.tcl flow/hold_eco_apply.tcl $(back_end_files) $$(call settings_files,$(1)) $$(call sdc_files,$(1)))
 
 $(BUILD)/$(1)/5_3_eco.odb: $(BUILD)/$(1)/5_3_eco.digest
 	$$(call stage,$(1),5_3_eco_plan,flow/eco.tcl)
 	$$(call stage,$(1),5_3_eco,flow/eco_apply.tcl)
+	$$(call stage,$(1),5_3_hold_plan_func,flow/hold_eco.tcl,ACA_MODE=func)
+	$$(call stage,$(1),5_3_hold_plan_shift,flow/hold_eco.tcl,ACA_MODE=shift)
+	$$(call stage,$(1),5_3_hold,flow/hold_eco_apply.tcl)
 
 eco-$(1): $(BUILD)/$(1)/5_3_eco.odb
 
@@ -84,5 +88,8 @@ final-$(1): $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.gds $(BUILD)/$(1)/re
 
 .PHONY: cts-$(1) route-$(1) eco-$(1) final-$(1)
 endef
+
+# The hold plans time one mode each and run mostly on one core
+$(foreach level,$(LEVELS),$(foreach mode,func shift,$(eval threads_$(level)_5_3_hold_plan_$(mode) := 1)))
 
 $(foreach level,$(LEVELS),$(eval $(call back_end_rules,$(level))))
