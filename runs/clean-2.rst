@@ -78,16 +78,20 @@ From ``build/release.log`` and the stage databases' times:
      - 53 min
    * - B0 top, detailed routing at 12 threads
      - 07:32
-     -
+     - not finished
      -
    * - B0 partitions' sign-off runs
      - 06:12
-     -
+     - not finished
      -
    * - A0 top's sign-off run and A0 own checks
      - 07:40
+     - not finished
      -
-     -
+
+The session ended while these steps ran, and the build was not on the
+machine of the next session, so their results are not known. The run is not
+repeated as such: the next clean rebuild, clean-3, is made at a later commit.
 
 Scheduling
 ----------
@@ -221,3 +225,18 @@ hold at FF, and ``signoff run signoff/b0/aca_frontend.toml --only slack``
 passes (setup +2.006 ps, hold +10.141 ps). The patch came after 4df69ff, so
 this run's B0 front end keeps the miss. A0's ECO has the same fault and
 stays as released; its front end passes sign-off at +0.277 ps.
+
+B0 top's tree stage, boundary registers
+---------------------------------------
+
+b0-top-6's flat timing placed one end of every failing boundary at the top
+register ``u_reset_control.frontend_rst_n``, 36 ps ahead of the top's mean.
+On this run's B0 top after its tree stage (``4_cts.odb``, SS, propagated
+clocks, before routing), the 349 registers of the top that launch or capture
+a partition port lie from -4.2 to +3.3 ps about the top's mean clock arrival
+of 465.9 ps (the 276 at the front end's ports -4.2 to +3.3 ps, those at the
+tiles' ports within 1.5 ps). The registers were traced from the partitions'
+pins by odb, because ``get_fanout`` stops OpenROAD with the partitions' views
+loaded. The tree stage therefore balances the top's boundary registers, and
+the early register of b0-top-6 arises after it (routing, the ECO) or in the
+flat measure; which of them was not settled before the run's build was lost.

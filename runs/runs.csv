@@ -134,3 +134,7 @@ clean-2,aca_top,final,14.9,0.0,9.2,0,0,,
 clean-2,aca_tile-b0,final,1.1,0.0,10.7,0,0,,
 clean-2,aca_frontend-b0,final,0.2,0.0,10.1,0,0,,
 clean-2-eco68,aca_frontend-b0,final,2.0,0.0,10.1,0,,,
+clean-3,aca_tile,signoff,1.6,0.0,7.7,0,0,2178.4,
+clean-3,aca_frontend,signoff,1.4,0.0,1.6,0,0,2203.0,
+clean-3,aca_tile-b0,signoff,2.8,0.0,10.7,0,0,2385.5,
+clean-3,aca_frontend-b0,final,2.9,0.0,-4.7,0,0,,

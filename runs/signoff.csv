@@ -1,19 +1,19 @@
 name,figure,value
 aca_frontend,bench_descriptors_per_cycle,1
 aca_frontend,bench_return_latency_cycles,11
-aca_frontend,bench_sweep_cycles,4743
-aca_frontend,cell_area_um2,2204.2
+aca_frontend,bench_sweep_cycles,5402
+aca_frontend,cell_area_um2,2202.98
 aca_frontend,core_area_um2,4870.42
 aca_frontend,die_area_um2,5029.58
 aca_frontend,excepted_endpoints,0
 aca_frontend,exceptions,4
-aca_frontend,hold_slack_ns,0.007191
+aca_frontend,hold_slack_ns,0.001593
 aca_frontend,period_ns,0.8
-aca_frontend,power_mw,37.5394
-aca_frontend,setup_slack_ns,0.000277
+aca_frontend,power_mw,37.6556
+aca_frontend,setup_slack_ns,0.001363
 aca_frontend,synth_cells,12717
 aca_frontend,timed_endpoints,10024
-aca_frontend,wire_length_um,92738.3
+aca_frontend,wire_length_um,92333.3
 aca_frontend-b0,bench_descriptors_per_cycle,1
 aca_frontend-b0,bench_return_latency_cycles,11
 aca_frontend-b0,bench_sweep_cycles,4631
@@ -31,7 +31,7 @@ aca_frontend-b0,timed_endpoints,11540
 aca_frontend-b0,wire_length_um,109079
 aca_tile,bench_descriptors_per_cycle,1
 aca_tile,bench_return_latency_cycles,11
-aca_tile,bench_sweep_cycles,4743
+aca_tile,bench_sweep_cycles,5402
 aca_tile,cell_area_um2,2178.35
 aca_tile,core_area_um2,8036.96
 aca_tile,die_area_um2,8232.1
@@ -39,26 +39,26 @@ aca_tile,excepted_endpoints,0
 aca_tile,exceptions,4
 aca_tile,hold_slack_ns,0.007661
 aca_tile,period_ns,0.8
-aca_tile,power_mw,83.4087
+aca_tile,power_mw,83.4963
 aca_tile,setup_slack_ns,0.001565
 aca_tile,synth_cells,14494
 aca_tile,timed_endpoints,10584
 aca_tile,wire_length_um,118341
 aca_tile-b0,bench_descriptors_per_cycle,1
 aca_tile-b0,bench_return_latency_cycles,11
-aca_tile-b0,bench_sweep_cycles,4631
-aca_tile-b0,cell_area_um2,2451.13
+aca_tile-b0,bench_sweep_cycles,5402
+aca_tile-b0,cell_area_um2,2385.48
 aca_tile-b0,core_area_um2,8036.96
 aca_tile-b0,die_area_um2,8232.1
 aca_tile-b0,excepted_endpoints,0
 aca_tile-b0,exceptions,4
-aca_tile-b0,hold_slack_ns,0.007441
+aca_tile-b0,hold_slack_ns,0.01072
 aca_tile-b0,period_ns,0.8
-aca_tile-b0,power_mw,83.4967
-aca_tile-b0,setup_slack_ns,0.004217
+aca_tile-b0,power_mw,83.578
+aca_tile-b0,setup_slack_ns,0.002837
 aca_tile-b0,synth_cells,15797
 aca_tile-b0,timed_endpoints,11956
-aca_tile-b0,wire_length_um,126194
+aca_tile-b0,wire_length_um,122915
 aca_top,bench_descriptors_per_cycle,1
 aca_top,bench_return_latency_cycles,11
 aca_top,bench_sweep_cycles,4743

@@ -23,35 +23,55 @@ Release 1.0 is commit 6ef0477: revision A0 is signed off there, from one
 clean rebuild (run clean-1, `runs/clean-1.rst`) in which `signoff run
 --release` gives `SIGNOFF PASS` at the tile (29 checks), the front end (29)
 and the top (30) and every A0 own check passes. Release 1.0 is named by its
-commit alone; the repository carries no tag.
+commit alone; the repository carries no tag. Its front end was signed off
+with a 20 ps minimum input delay at `scan_in`, which the top does not supply:
+`aca_top` joins its ports `scan_in[3:0]` to the front end's `scan_in` with no
+register between, and gives them 0 ps. So 1.0's front-end hold figure at its
+scan chain heads rests on 20 ps that the top does not give. Only the flat
+timing timed the real path, and it passed.
 
-Release 1.1, which is to sign off revision B0 from one `make signoff`, is
-not made. Its release run, clean-2 (`runs/clean-2.rst`), began from an empty
-`build/` in a fresh clone at commit 4df69ff at 02:55 on 2026-12-29. At the
-time of writing (figures below from that run where it got to, from 4df69ff):
+Neither revision is signed off on the current commit. Since 1.0:
 
-- Revision A0 rebuilt as released: the partitions' sign-off runs pass with
-  `--record` (28 checks each) and leave `runs/signoff.csv` unchanged; the A0
-  top's detailed routing repeats top-route-8's passes (5,463, 675, 384, 20,
-  7, 7, 0), its swap ECO takes the same 11 cells, and its final stage reads
-  +14.9 ps setup at SS and +9.2 ps hold at FF (+11.6 ps in shift). 1.0's own
-  databases were not on this machine, so the byte comparison with them was not
-  made; `runs/clean-2-a0.sha256` keeps this build's digests for the next one.
-- The B0 front end's sign-off run fails its slack check by 0.23 ps
-  (`row2_ret_bytes[5]`, setup at SS), where the flow read +0.17 ps. The swap
-  ECO's 2 ps margin was no margin (given in seconds against slacks in ps).
-  `eco/b0/68`, committed after the run began, fixes it: on a copy of the
-  run's B0 front end the sign-off's slack check passes at +2.0 ps setup and
-  +10.1 ps hold. So release 1.1 cannot be made from clean-2, and a new release
-  run at a commit with `eco/b0/68` is needed.
-- The B0 top's detailed routing began at 07:32, after 53 minutes waiting for
-  the slots of the A0 router and of the B0 partitions' sign-off runs.
-- The run will take well over six hours. The slot plan of 4df69ff left the
-  machine at a load of 2 to 4 for long stretches and was steered by hand,
-  which then oversubscribed it at times (`runs/clean-2.rst`, Scheduling).
+- The front end's `scan_in` takes 0 ps minimum input delay in both modes,
+  with port budget rows `scan_in*` to match in both revisions' front-end
+  sign-off configurations.
+- The workload run of the locked testbench measures the sweep from the tick
+  with groups of 20 traffic slots and one idle slot, with `m_axis_tready`
+  high, and fails if the sweep is given more than one idle slot in 21. Both
+  revisions end the sweep 5,402 cycles after the tick (A0 in clean-3's A0
+  partition sign-off runs, B0 in B0's function run at 5c20975).
+- CI runs revision B0 beside A0 (see below).
+- A routed hold ECO (`flow/hold_eco.tcl`, `flow/hold_eco_apply.tcl`, after
+  the swap ECO in each level's ECO stage) puts delay buffers in front of each
+  register input that still misses hold after routing, and leaves a level
+  that meets hold as routed. It came after clean-3 began, so clean-3's
+  layouts don't have it, and it is not yet shown to work (below).
+
+Run clean-3 (`runs/clean-3.rst`) rebuilds both revisions from an empty
+`build/` in a fresh clone at commit bc298d1, started at 02:28 on
+2026-12-30. At the time of writing (figures from clean-3 at bc298d1):
+
+| Level | Sign-off | Setup SS | Hold FF | Cells at sign-off | Notes |
+|---|---|---|---|---|---|
+| A0 tile | `SIGNOFF PASS`, 28 checks | +1.6 ps | +7.7 ps | 2,178.4 um2 | byte for byte clean-2's (`runs/clean-2-a0.sha256`) |
+| A0 front end | `SIGNOFF PASS`, 28 checks | +1.4 ps | +1.6 ps (`scan_in[2]` to its chain head) | 2,203.0 um2 | 14 hold buffers from the scan inputs |
+| A0 top | not run yet | | | | routing at the time of writing |
+| B0 tile | `SIGNOFF PASS`, 29 checks (utilization in A0's core open, `b0-utilization`) | +2.8 ps | +10.7 ps | 2,385.5 um2 | 58.1%; 83.58 mW |
+| B0 front end | `SIGNOFF FAIL`: slack | flow +2.9 ps | -4.6 ps at three chain heads (`scan_in[0]` to `u_report.output_data[1][45]`) | | the hold ECO mends it on a copy (below) |
+| B0 top | not run yet | | | | routing at the time of writing, on the B0 front end above |
+
+The B0 front end's tree stage repaired its scan chain heads to its 12 ps
+margin (`4_2_shift_hold`: 9 endpoints, 9 buffers), and routing took 16 to 18
+ps from them: the heads sit on a leaf that the routed tree clocks 20 ps after
+the mean arrival from which the port budgets count. The flow's own final
+report reads the same miss (-4.7 ps func, -6.0 ps shift at FF). On a copy of
+clean-3's B0 front end the hold ECO planned two buffers for each of the three
+heads and inserted them, but its incremental route still held 258 markers
+after two passes when this was written, so the ECO is not yet shown to mend
+the miss (`runs/clean-3.rst`).
 
 Since 1.0, B0's back end has changed in its own patches (`eco/b0/64` to
-`68`); A0's RTL, constraints, scripts and thread counts are as in 1.0:
+`68`):
 
 - The tree stage orders each scan chain by clock leaf once the tree is built,
   and moves a chain's end off a clock gate's tree (`eco/b0/flow/scan_order.tcl`).
@@ -61,67 +81,65 @@ Since 1.0, B0's back end has changed in its own patches (`eco/b0/64` to
 - The B0 partitions' final check is bounded at 66%, the drop's 55% plus A0's
   allowance of 11 points (`doc/floorplan.rst`, Revision B0 back end).
 - The swap ECO keeps a 2 ps setup margin and works through every endpoint
-  below it (`eco/b0/68`, not in clean-2).
+  below it (`eco/b0/68`).
 
-B0 against release 1.0's B0 (the tile and front end of clean-1, the top of
-b0-top-5):
+B0's last signed-off figures are release 1.0's B0 runs and b0-top-6
+(`runs/b0-top-6.rst`): B0's flat timing on b0-top-6 fails every boundary
+(50.2 to 60.7 ps at SS, 32.5 to 42.5 ps at FF). Its ends are one top
+register, `u_reset_control.frontend_rst_n`, 36 ps ahead of the top's mean,
+and the tiles' scan chain heads on the weight table's gated trees. At the
+tree stage of clean-2's B0 top the top's 349 boundary registers lay within
+-4.2 to +3.3 ps of the top's mean (`runs/clean-2.rst`), so the early register
+arises after the tree stage or in the flat measure.
 
-| Level | Hold buffers (1.0) | Cells (1.0) | Power (1.0) | Setup SS / hold FF (1.0) | Final utilization (1.0) | Run |
-|---|---|---|---|---|---|---|
-| B0 tile | 370 (1,105 at the tree stage) | 2,425.3 um2 in the flow (2,451.1 at sign-off) | 83.44 mW at b0-tile-2 (83.50) | flow +1.1 / +10.7 ps (sign-off +4.2 / +7.4) | 58.1% (59.0%) | clean-2 |
-| B0 front end | 622, 582 of them hold cells (1,605 at the tree stage) | 2,464.2 um2 in the flow (2,501.9 at sign-off) | 36.52 mW at b0-frontend-2 (36.96) | sign-off -0.2 / +10.1 ps; +2.0 / +10.1 ps with `eco/b0/68` (+0.3 / +9.0) | 65.98% (67.3%) | clean-2 and its copy |
-| B0 top | 932 (4,055) | 2,879.7 um2 at sign-off (3,211.2) | 375.46 mW (376.51) | sign-off +20.4 / +9.4 ps (+3.2 / +5.7) | | b0-top-6 |
+Continuous integration (`bash .ci/run`, which runs `make ci`) covers both
+revisions: signoff's function run on each revision's top configuration
+(lock, design, bench, coverage, mutants), each revision's tile through global
+placement with the floorplan and scan check, the SLVT share and the early
+run, and the early runs of each revision's front end and top on their
+synthesized netlists. The steps run side by side as one make, and any
+failure fails CI; on a tree in which a B0 patch no longer applies it fails
+(tried at 9ef7abe with patch 21's context broken: `ci: failed`, exit 2). It
+misses its 20-minute aim. B0's bench builds the locked B0 testbench into a
+C++ file of 20.7 MB whose largest function has about 290,000 lines, and that
+file took 28 minutes to compile in a measurement at 5c20975 (8 slots, beside
+clean-3), where A0's whole bench took 3 minutes; B0's function run took 52
+minutes there. The SDCs set no slew limit on clock paths, so the clock-pin
+slew is judged by the sign-off's own clock check alone.
 
-The B0 top's row is b0-top-6's, on the partitions of b0-tile-2 and
-b0-frontend-2 (`runs/b0-top-6.rst`): its detailed routing took 6,360
-markers in its first pass (b0-top-5: 7,283) and 1 h 34 min at 12 threads
-(b0-top-5: 2 h). B0's flat timing on b0-top-6 fails every boundary (50.2 to
-60.7 ps at SS, 32.5 to 42.5 ps at FF), worse than b0-top-5's 42.6 ps: its
-ends are one top register, `u_reset_control.frontend_rst_n`, 36 ps ahead of
-the top's mean, and the tiles' scan chain heads on the weight table's gated
-trees. The chain-end rule above answers the second, and clean-2 is its
-first routed build.
-
-Continuous integration (`bash .ci/run`) passed in a fresh clone at commit
-8aa4c8a, the first with the thread slots, with an empty HOME in about 11
-minutes. The SDCs set no slew limit on clock paths, so the clock-pin slew is
-judged by the sign-off's own clock check alone.
-
-| Target | Limit | A0 (release 1.0, repeated by clean-2) | B0 | State |
+| Target | Limit | A0 | B0 | State |
 |---|---|---|---|---|
-| Throughput | 1 descriptor per cycle | 1.000 (bench workload) | 1 (sign-off bench, b0 levels) | met in both |
+| Throughput | 1 descriptor per cycle | 1 (bench workload) | 1 (bench workload) | met in both |
 | Descriptor to estimate return | 13 cycles at most | 11 | 11 | met in both |
-| Sweep of all 16,384 buckets | 6,000 cycles | 4,743 | 4,631 (one B0 case 5,552, see open items) | met in both; B0 case listed |
-| Core clock, tile, routed, setup at SS | 0.8 ns | +1.6 ps | flow +1.1 ps (clean-2); sign-off pending in clean-2 | A0 met; B0 open until its release run |
-| Hold, tile, routed, FF | 8 ps uncertainty | +7.7 ps func, +7.4 ps shift | flow +10.7 ps func, +9.1 ps shift (clean-2) | A0 met; B0 open until its release run |
-| Core clock, front end, routed, setup at SS | 0.8 ns | +0.3 ps at sign-off | sign-off -0.23 ps (clean-2); +2.0 ps with `eco/b0/68` on a copy | A0 met; B0 missed in clean-2 |
-| Hold, front end, routed, FF | 8 ps uncertainty | +7.2 ps func, +8.6 ps shift | +10.1 ps func and shift (clean-2) | met in both |
-| Core clock, top, routed, setup at SS | 0.8 ns | +15.1 ps at sign-off; flat +0.5 ps | +20.4 ps at sign-off (b0-top-6); flat +3.4 ps | met in both |
-| Hold, top, routed, FF | 8 ps uncertainty | +9.2 ps func, +11.6 ps shift; flat +7.7 ps func, +8.6 ps shift | +9.4 ps (b0-top-6); flat +5.2 ps | met in both |
-| Port-register skew at the top | 40 ps from the mean | 10.3 ps at SS | passes in b0-top-6's sign-off | met in both |
-| Top clock tree across partition boundaries | 30 ps | front end 25.3 ps, tiles 17.2 to 23.5 ps at SS; 14.2 to 22.8 ps at FF (flat) | best b0-top-5: front end 42.6 ps at SS; b0-top-6: 50.2 to 60.7 ps at SS | A0 met; B0 open (`b0-flat-timing`) |
-| Slew and load across the hierarchy | the kit's limits inside every level | no cell over (flat); worst partition-pin load 6.89 fF | no cell over (flat, b0-top-6) | met in both |
-| SLVT share per partition | 25% at most | tile 0.6%, front end 2.1% | the ECO took 17 tile cells and 4 front-end cells to SLVT (clean-2); the share check passes in every B0 sign-off of 1.0 | met in both |
-| Utilization of the final partitions | A0's flow bound 62%, B0's 66% | tile 55.6%, front end 61.2% | tile 58.1%, front end 65.98% (clean-2) | met in both |
+| Sweep of all 16,384 buckets, one idle slot in every 21, `m_axis_tready` high | 6,000 cycles | 5,402 (clean-3, A0 partition sign-off runs) | 5,402 (B0 function run at 5c20975) | met in both (one B0 case listed) |
+| Core clock, tile, routed, setup at SS | 0.8 ns | +1.6 ps (clean-3) | +2.8 ps (clean-3) | met in both |
+| Hold, tile, routed, FF | 8 ps uncertainty | +7.7 ps (clean-3) | +10.7 ps (clean-3) | met in both |
+| Core clock, front end, routed, setup at SS | 0.8 ns | +1.4 ps (clean-3) | flow +2.9 ps (clean-3) | A0 met; B0 sign-off fails on hold |
+| Hold, front end, routed, FF, with the 0 ps scan inputs | 8 ps uncertainty | +1.6 ps (clean-3) | -4.6 ps (clean-3); hold ECO on a copy, see the run record | A0 met; B0 missed in clean-3 |
+| Core clock and hold, top, routed | 0.8 ns, 8 ps | 1.0: +15.1 ps setup, +9.2 ps hold; clean-3 not yet signed off | b0-top-6: +20.4 ps, +9.4 ps; clean-3 not yet signed off | open until the tops' sign-off on the new front ends |
+| Port-register skew at the top | 40 ps from the mean | 10.3 ps at SS (1.0) | passes in b0-top-6's sign-off | open with the tops |
+| Top clock tree across partition boundaries | 30 ps | front end 25.3 ps, tiles 17.2 to 23.5 ps at SS (1.0, flat) | b0-top-6: 50.2 to 60.7 ps at SS | A0 open with the top; B0 open (`b0-flat-timing`) |
+| Slew and load across the hierarchy | the kit's limits inside every level | no cell over (1.0, flat) | no cell over (flat, b0-top-6) | open with the tops |
+| SLVT share per partition | 25% at most | passes in both A0 partitions' runs (clean-3) | passes in the B0 tile's run (clean-3) | met in both partitions' passing runs |
+| Utilization of the final partitions | A0's flow bound 62%, B0's 66% | tile 56%, front end 61% (clean-3, flow) | tile 58%, front end 66% (clean-3, flow) | met |
 | B0 utilization of A0's outline | 55% (the check allows 0.5 points) | | tile 53.81%, front end 55.33% (synthesis) | open at the B0 tile (`b0-utilization`): its logic fills 1.2 points less, and none is added to reach a size |
-| Static IR drop, partition share | 1% | passes in both partitions' runs | passes in both partitions' runs (clean-1) | met in both (estimate: SRAM power as stated) |
-| Static IR drop, top share | 2% | 1.47% VDD, 1.11% VSS | 0.41%, 0.38% spread check (b0-top-3); sign-off IR passes (b0-top-6) | met in both (estimate) |
-| DRC and LVS | no marker beyond a stock block's | pass at every level | pass at every level (clean-1, b0-top-6) | met in both |
+| Static IR drop, partition share | 1% | passes in both A0 partitions' runs (clean-3) | passes in both partitions' runs (clean-1) | met (estimate: SRAM power as stated) |
+| Static IR drop, top share | 2% | 1.47% VDD, 1.11% VSS (1.0) | sign-off IR passes (b0-top-6) | open with the tops (estimate) |
+| DRC and LVS | no marker beyond a stock block's | pass in both A0 partitions' runs (clean-3) | pass at every level (clean-1, b0-top-6) | open with the tops |
 | Partition utilization at RTL freeze | 51% | tile 51.2%, front end 51.0% | | met |
 | Top channels | 10 um at most | 9.72 um and 8.1 um | the same floorplan | met in both |
 | Cells | about 117,000 planned | 83,039 synthesized | 90,760 (4 x 15,797 + 14,004 + 13,568, the sign-off runs' synthesis counts) | below plan; see below |
-| Coverage | 90% of lines and branches | 100% of 758 lines, 98.8% of 321 branches | passes in every B0 level's sign-off | met in both |
-| Mutants, top-level draw | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | passes in B0's sign-off; one survivor listed | met in both |
-| Sign-off | `SIGNOFF PASS` at every level | every level, `--release` too (clean-1) | every level passed in 1.0's runs; in clean-2 the B0 front end fails slack | A0 met; B0 open until its release run |
-| Four-state reset check | no control output unknown after reset | none at any level | none at any level (b0-top-3) | met in both |
-| Scan shift simulation | every chain flushes | 13 chains (top-route-8, clean-1) | 13 chains on b0-top-6's reordered chains | met in both |
-| Flat timing across the levels | setup at SS, hold at SS and FF, both modes, slew and load, boundaries within 30 ps | all four sessions pass | setup, hold, slew and load pass; the boundaries fail | A0 met; B0 open (`b0-flat-timing`) |
+| Coverage | 90% of lines and branches | 100% of 758 lines, 98.8% of 321 branches | passes in B0's function run at 5c20975 | met in both |
+| Mutants, top-level draw | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | passes in B0's function run; one survivor listed | met in both |
+| Sign-off | `SIGNOFF PASS` at every level | both partitions (clean-3); the top not yet | the tile (clean-3); the front end fails hold; the top not yet | open in both |
+| Four-state reset check | no control output unknown after reset | none at any level (1.0) | none at any level (b0-top-3) | RTL unchanged since; rerun with the tops |
+| Scan shift simulation | every chain flushes | 13 chains (1.0) | 13 chains (b0-top-6) | rerun with the tops |
+| Flat timing across the levels | setup at SS, hold at SS and FF, both modes, slew and load, boundaries within 30 ps | all four sessions pass (1.0) | setup, hold, slew and load pass; the boundaries fail (b0-top-6) | open in both until rerun; B0 `b0-flat-timing` |
 
-The A0 figures come from tile-route-3, frontend-route-2 and top-route-8
-(commits fb2447c, af0d322 and 4ac0036), rebuilt by clean-1 at 5c32a3e and
-again by clean-2 at 4df69ff. The B0 figures name their runs; b0-tile-2,
-b0-frontend-2 and b0-top-6 were built at 5076c04 on 2026-12-28 without
-`eco/b0/66` to `68`'s later parts, and clean-2 at 4df69ff without `eco/b0/68`.
+Figures marked clean-3 come from that run at bc298d1; those marked 1.0 from
+tile-route-3, frontend-route-2 and top-route-8 (commits fb2447c, af0d322 and
+4ac0036), rebuilt by clean-1 at 5c32a3e, with the front end's old scan input
+budget. b0-top-6 was built at 5076c04 on 2026-12-28, on the old budget too.
 `runs/aca_top_b0_routed.png` shows b0-top-6's GDS, drawn by
 `flow/layout_image.py` in its image stage.
 
@@ -146,24 +164,34 @@ cells and SRAMs fill 51% of each partition's core (`doc/floorplan.rst`).
 
 Open items:
 
-- Release 1.1 is not made: revision B0 is not signed off. Its release run
-  clean-2 at 4df69ff cannot give it, because its B0 front end misses setup
-  at sign-off by 0.23 ps; `eco/b0/68` answers that on a copy, and a new
-  release run at a commit with it is needed. Its B0 top and B0's own checks
-  are recorded in `runs/clean-2.rst` as far as the run got.
-- `make signoff` takes more than six hours on this machine. The two tops'
-  12-thread routers can't overlap within 15 slots, and the slot queue lets no
-  stage pass an earlier one of its priority, so the machine stood at a load of
-  2 to 4 for long stretches of clean-2 (`runs/clean-2.rst`, Scheduling). A
-  plan that meets six hours is not written.
+- Neither revision is signed off at the current commit. Run clean-3 had
+  signed off both A0 partitions, and was routing both tops, when this
+  session's work was committed; its build is in the machine's cache, and a
+  `make signoff` there goes on from the stages already built, because each
+  stage is redone only when its inputs' content changes.
+- The B0 front end misses hold at sign-off by 4.6 ps at three scan chain
+  heads in clean-3 (pending row `aca_frontend-b0:slack:hold/*`). The routed
+  hold ECO, added after clean-3 began, is meant to mend it; on a copy its
+  incremental route had not settled (258 markers after two passes), so it
+  is unproven. The B0 front end, and the B0 top on its new views, need a
+  run that has a working fix.
+- `make signoff` takes more than six hours on this machine. With both tops'
+  routers at 7 threads side by side and stages passing a waiting one that
+  doesn't fit, clean-3 had both A0 partitions signed off and both tops
+  routing 3 h 10 min after its start; the slot counts were still steered by
+  hand (`runs/clean-3.rst`, Scheduling), because a placement or final report
+  holds 8 slots while it keeps one to three cores busy.
+- CI misses its 20-minute aim, because B0's function run compiles the locked
+  B0 testbench's largest C++ file for about half an hour (see Status).
 - A0's swap ECO has the fault that `eco/b0/68` fixes in B0 (no setup margin);
-  A0 stays as released, and its front end passes sign-off at +0.277 ps.
+  A0 keeps it, and its front end passes sign-off at +1.4 ps (clean-3).
 - In clean-2's B0 tile 65 hold buffers sit on flop outputs into XNOR2 gates
   of the weight logic, a group that b0-tile-2 did not have; their paths were
   not followed further.
-- Top detailed routing takes 1.5 to 2.2 hours at 12 threads (five to seven
+- Top detailed routing took 1.5 to 2.2 hours at 12 threads (five to seven
   passes, 5,400 to 6,700 markers in the first), most of them M2 and M3
-  spacing in the top logic.
+  spacing in the top logic; at 7 threads beside the other top's router,
+  clean-3's A0 top took 48 minutes for its second pass alone.
 - The random word of each row is built so that each of its bits depends only
   on the 17 bits of the hashed input at and below it. For one flow, whose input
   changes by its sequence number, the high bits therefore change slowly
