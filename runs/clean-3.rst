@@ -195,9 +195,14 @@ head in func and two in shift:
 
 The first version of the plan multiplied the slack by 1e12, because
 ``get_property`` already gives it in ps; the plan now takes it as given.
-The apply inserted six buffers, but its incremental detailed route did not
-settle quickly: 274 markers after its first pass and 258 after its second
-(4 threads, beside both tops' routers), where the stage was expected to
-touch only the buffers' nets. The markers' kinds and places were not read
-before this record was written, and the copy had not reached its final
-database or a sign-off run, so the ECO is not yet shown to mend the miss.
+The apply inserted six buffers. Its incremental detailed route took four
+passes (274, 258, 264 and 0 markers; 4 threads beside both tops' routers,
+done at 07:49), where the stage was expected to touch only the buffers'
+nets; the markers' kinds were not read. The copy's final stage and a
+sign-off run on it were not run before this record was written, so the ECO
+is not yet shown to mend the miss.
+
+At 08:15 the A0 top's detailed routing had ended with no marker after 8
+passes (5,717, 608, 387, 16, 7, 4, 3, 3, 0) and its later stages were
+running; the B0 top was in its second routing pass. Neither top's sign-off
+ran in this record.

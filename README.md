@@ -55,7 +55,7 @@ Run clean-3 (`runs/clean-3.rst`) rebuilds both revisions from an empty
 |---|---|---|---|---|---|
 | A0 tile | `SIGNOFF PASS`, 28 checks | +1.6 ps | +7.7 ps | 2,178.4 um2 | byte for byte clean-2's (`runs/clean-2-a0.sha256`) |
 | A0 front end | `SIGNOFF PASS`, 28 checks | +1.4 ps | +1.6 ps (`scan_in[2]` to its chain head) | 2,203.0 um2 | 14 hold buffers from the scan inputs |
-| A0 top | not run yet | | | | routing at the time of writing |
+| A0 top | not run yet | | | | routed with no marker after 8 passes; later stages running at the time of writing |
 | B0 tile | `SIGNOFF PASS`, 29 checks (utilization in A0's core open, `b0-utilization`) | +2.8 ps | +10.7 ps | 2,385.5 um2 | 58.1%; 83.58 mW |
 | B0 front end | `SIGNOFF FAIL`: slack | flow +2.9 ps | -4.6 ps at three chain heads (`scan_in[0]` to `u_report.output_data[1][45]`) | | the hold ECO mends it on a copy (below) |
 | B0 top | not run yet | | | | routing at the time of writing, on the B0 front end above |
@@ -66,9 +66,9 @@ ps from them: the heads sit on a leaf that the routed tree clocks 20 ps after
 the mean arrival from which the port budgets count. The flow's own final
 report reads the same miss (-4.7 ps func, -6.0 ps shift at FF). On a copy of
 clean-3's B0 front end the hold ECO planned two buffers for each of the three
-heads and inserted them, but its incremental route still held 258 markers
-after two passes when this was written, so the ECO is not yet shown to mend
-the miss (`runs/clean-3.rst`).
+heads and inserted them, and its incremental route ended clean after four
+passes, but the copy's final stage and sign-off were not run, so the ECO is
+not yet shown to mend the miss (`runs/clean-3.rst`).
 
 Since 1.0, B0's back end has changed in its own patches (`eco/b0/64` to
 `68`):
@@ -171,9 +171,9 @@ Open items:
   stage is redone only when its inputs' content changes.
 - The B0 front end misses hold at sign-off by 4.6 ps at three scan chain
   heads in clean-3 (pending row `aca_frontend-b0:slack:hold/*`). The routed
-  hold ECO, added after clean-3 began, is meant to mend it; on a copy its
-  incremental route had not settled (258 markers after two passes), so it
-  is unproven. The B0 front end, and the B0 top on its new views, need a
+  hold ECO, added after clean-3 began, is meant to mend it; on a copy it
+  routed clean after four passes, but its sign-off was not run, so it is
+  unproven. The B0 front end, and the B0 top on its new views, need a
   run that has a working fix.
 - `make signoff` takes more than six hours on this machine. With both tops'
   routers at 7 threads side by side and stages passing a waiting one that
