@@ -24,7 +24,9 @@ B0_UTILIZATION_PCT := 55.0
 B0_UTILIZATION_TOLERANCE_PCT := 0.5
 
 # Run the copied Makefile, whose build folder is a link to build/b0/build
+# B0's top router takes 12 threads: its routing is the longest stage of the release, and it follows A0's top
 b0_make = $(MAKE) -C $(b0_src) --no-print-directory BUILD=build THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) \
+  threads_aca_top_5_2_route=12 \
   $(foreach level,$(b0_levels),A0_ODB_$(level)=$(abspath $(A0_ODB_$(level))))
 
 .PHONY: b0-src b0-function b0-signoff b0-handoff b0-own-checks
