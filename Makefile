@@ -48,8 +48,6 @@ threads_aca_tile_5_3_eco := 6
 threads_aca_frontend := 8
 threads_aca_frontend_5_3_eco_plan := 6
 threads_aca_frontend_5_3_eco := 6
-# The front end's hold ECO routes at 4 threads, the count at which its B0 buffers first routed clean
-threads_aca_frontend_5_3_hold := 4
 threads_aca_top := 8
 # A0's top router takes 7 threads; B0's takes 12 (eco/b0.mk), and starts once A0's has ended
 threads_aca_top_5_2_route := 7

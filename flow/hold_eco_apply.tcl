@@ -6,11 +6,13 @@ set block [ord::get_db_block]
 
 # Take, for each endpoint, the larger buffer count of the two modes
 set counts {}
+set cells {}
 foreach mode {func shift} {
   set channel [open $build_dir/5_3_hold_$mode.txt]
   foreach line [split [read $channel] "\n"] {
     if {$line eq ""} continue
-    lassign $line name count
+    lassign $line name count cell
+    dict set cells $name $cell
     if {![dict exists $counts $name] || [dict get $counts $name] < $count} {
       dict set counts $name $count
     }
@@ -44,7 +46,7 @@ dict for {name count} $counts {
   lappend touched [sta::sta_to_db_net [get_nets -of_objects $pin]]
   for {set buffer 0} {$buffer < $count} {incr buffer} {
     incr index
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list $pin] -location $location \
+    insert_buffer -buffer_cell [dict get $cells $name] -load_pins [list $pin] -location $location \
       -buffer_name hold_eco_$index -net_name hold_eco_net_$index
     lappend touched [$block findNet hold_eco_net_$index]
   }
