@@ -546,20 +546,8 @@ router takes 7 threads, so that both revisions' routers run side by side.
 Open items
 ----------
 
-The README lists the open items and the sign-off state of every level. These
-affect integration.
+The README gives the sign-off state and figures of every level of both
+revisions. These open items affect integration.
 
-* Revision A0 is signed off at every level from one ``make signoff`` that
-  began with an empty ``build/`` (run clean-1), which rebuilt the signed-off
-  databases exactly. ``signoff run --release`` passes at each level.
-* Revision B0 gives ``SIGNOFF PASS`` at every level. Its top's build is run
-  b0-top-5, whose tree stage brings each slow leaf's driver to its
-  registers. B0 is not signed off as a design, because three of its own
-  checks fail. Its flat timing meets setup (+2.3 ps at SS) and hold
-  (+5.2 ps at FF) across every boundary, and every boundary's spread at FF
-  and every tile boundary's at SS, and fails the front end's spread at SS:
-  42.6 ps against 30 ps. The B0 tile's logic fills 53.8% of A0's core against
-  55%, and the B0 front end's routed cells and SRAMs fill 67.3% of its core
-  against the flow's bound of 62%. The README gives the causes and state.
 * The SRAM views are typical only and their power is the specification's
   estimate, so every figure that involves an SRAM is an estimate.

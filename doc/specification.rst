@@ -484,10 +484,11 @@ own export buffer have room for one more operation. The export buffer holds
 the beats of three sweep operations. An operation counts against the tiles
 from its acceptance by the front end until the export buffer captures its last
 beat, at most two at a time, and against the export buffer's 48 beats, 16 for
-each operation, from its acceptance until each beat has left it.
-``sweep_valid`` is a register set from those counts as they stand after each
-edge, so it rises on the edge that makes room: the one that captures an
-operation's last beat or sends the beat that frees the space. With ``m_axis_tready`` high and at least
+each operation, from its acceptance until the edge after each beat has left
+it. ``sweep_valid`` is a register set from those counts as they stand after
+each edge, so it rises on the edge that captures an operation's last beat, or
+on the edge after the one that sends the beat that frees the space. With
+``m_axis_tready`` high and at least
 one idle slot in every 21 consecutive slots, the sweep ends within 6,000 cycles
 of the epoch start.
 
