@@ -802,12 +802,15 @@ more than its 12 ps margin from a path that ends on a late leaf. In run
 clean-3 the B0 front end's scan chain heads, behind the 0 ps scan inputs,
 lost 16 to 18 ps that way and missed hold by up to 4.6 ps at FF. So the ECO
 stage, after its threshold-voltage swaps, extracts the routed parasitics,
-times each mode at FF in a session of its own, and puts BUFx2 delay buffers
-in front of every register input that misses hold, one for every 9 ps needed
-to reach a 4 ps margin. The buffers' nets are routed in an incremental pass.
-A level that meets hold after routing is left as routed, and 40 or more
-missing endpoints stop the stage, since that is a tree or budget fault
-rather than an ECO's work.
+times each mode at FF in a session of its own, and plans one SLVT BUFx2 in
+front of every register input that misses hold for every 8 ps needed to
+reach a 1 ps margin. The plan is tried in that session before it is saved,
+and the stage stops if any endpoint then misses hold or keeps less than
+2 ps of setup at SS: those scan chain heads carry the functional mode's
+input budget, and two LVT buffers took 44 ps of their setup. The buffers'
+nets are routed in an incremental pass. A level that meets hold after
+routing is left as routed, and 40 or more missing endpoints stop the stage,
+since that is a tree or budget fault rather than an ECO's work.
 
 Port register spread
 ~~~~~~~~~~~~~~~~~~~~
@@ -824,8 +827,26 @@ with M3's wire RC at the tree stage of b0-tile-2 they span 17.1 ps (229.7 to
 246.8 ps), and on b0-top-5's routed tile 25.6 ps. Moving the far ones onto
 leaves nearer the mean widened the span, because a leaf that takes ten more
 registers slows down, and leaves clustered within 20 um left it unchanged, so
-the tile's tree is not built to this budget and ``b0-flat-timing`` stays in
-``signoff/pending``.
+the tile's tree is not built to this budget.
+
+The B0 top's routed database gets a clock ECO after its hold ECO
+(``eco/b0/flow/clock_eco.tcl``). In run clean-4 every B0 boundary spread
+over 30 ps at SS (42.5 to 51.5 ps) for two causes that the top's own
+sign-off, with the partitions as macros, does not show. The partitions'
+registers saw the clock 15 to 25 ps ahead of the top's, because the tree
+stage balances each branch on placement parasitics and routing made the
+branches about 20 ps faster (``u_tile0``'s tap at 241 ps routed, 262 ps at
+the tree stage) while the register tree stayed within 5 ps of its estimate.
+And the tree builder had hung ``u_reset_control.frontend_rst_n``, a register
+behind the front end's reset port, on a branch net of the register tree, one
+leaf stage short: 413 ps at SS, 44 ps ahead of the top's mean. The ECO puts a
+BUFx4 stage in front of each tile's tap, makes the front end's tap a BUFx2,
+gives each register on a branch net a BUFx4 leaf buffer beside it (clock
+gates keep their place), and routes the changed nets incrementally. A flat
+timing session of clean-4's build with these edits (functional mode, the new
+nets without parasitics) read every boundary within 25.3 ps at SS and
+25.6 ps at FF; on the routed result of run clean-5 the flat timing reads
+13.2 to 18.7 ps at SS and 20.7 to 27.5 ps at FF.
 
 Flow stages
 -----------

@@ -144,3 +144,9 @@ clean-4,aca_top,signoff,8.2,0.0,6.0,0,0,2796.7,
 clean-4,aca_tile-b0,signoff,2.8,0.0,10.7,0,0,2385.5,
 clean-4,aca_frontend-b0,signoff,2.7,0.0,2.6,0,0,2436.7,
 clean-4,aca_top-b0,signoff,3.2,0.0,9.0,0,0,2889.7,
+clean-5,aca_tile,signoff,1.6,0.0,7.7,0,0,2178.4,
+clean-5,aca_frontend,signoff,1.4,0.0,1.6,0,0,2203.0,
+clean-5,aca_top,signoff,8.2,0.0,6.0,0,0,2796.7,
+clean-5,aca_tile-b0,signoff,2.8,0.0,10.7,0,0,2385.5,
+clean-5,aca_frontend-b0,signoff,2.7,0.0,2.6,0,0,2436.7,
+clean-5,aca_top-b0,signoff,2.9,0.0,9.7,0,0,2890.2,

@@ -78,16 +78,16 @@ aca_top,wire_length_um,164090
 aca_top-b0,bench_descriptors_per_cycle,1
 aca_top-b0,bench_return_latency_cycles,11
 aca_top-b0,bench_sweep_cycles,5402
-aca_top-b0,cell_area_um2,2889.68
+aca_top-b0,cell_area_um2,2890.16
 aca_top-b0,core_area_um2,66612.9
 aca_top-b0,die_area_um2,68216
 aca_top-b0,excepted_endpoints,424
 aca_top-b0,exceptions,16
-aca_top-b0,hold_slack_ns,0.009049
+aca_top-b0,hold_slack_ns,0.009669
 aca_top-b0,max_delays_ns,10.8
 aca_top-b0,period_ns,0.8
-aca_top-b0,power_mw,376.187
-aca_top-b0,setup_slack_ns,0.003193
+aca_top-b0,power_mw,376.201
+aca_top-b0,setup_slack_ns,0.00288
 aca_top-b0,synth_cells,13568
 aca_top-b0,timed_endpoints,17588
-aca_top-b0,wire_length_um,189306
+aca_top-b0,wire_length_um,189350

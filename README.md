@@ -11,7 +11,7 @@ with 35 SRAM macros.
 
 ![Routed top level](runs/aca_top.png)
 
-The picture shows the A0 top level's own wiring after routing (run clean-4,
+The picture shows the A0 top level's own wiring after routing (run clean-5,
 the layout built at bc298d1):
 the front end and `u_tile0` in the north row, the top's logic at the west end
 of the south row with `u_tile1` to `u_tile3` east of it, the row buses in the
@@ -20,15 +20,17 @@ is cut out. `runs/aca_top_routed.png` shows the whole GDS.
 
 ## Status
 
-Every level of both revisions gives `SIGNOFF PASS` at commit acaf265, in run
-clean-4 (`runs/clean-4.rst`): one `make signoff SIGNOFF_RECORD=--record`
-that carried run clean-3's build on, redoing each stage whose inputs'
-content had changed, and ran every level's `signoff run` and every own
-check of both revisions. Every A0 own check passes. Of B0's own checks only
-the flat timing fails, on the boundary spread alone (`b0-flat-timing`), so
-`make signoff` ends with status 2; the B0 tile's utilization of A0's outline
-is the other listed B0 miss (`b0-utilization`). The figures below come from
-clean-4 at acaf265 unless a row names another run.
+Every level of both revisions gives `SIGNOFF PASS` at commit 41706ec, in run
+clean-5 (`runs/clean-5.rst`): one `make signoff SIGNOFF_RECORD=--record`
+that carried run clean-4's build on, redoing each stage whose inputs'
+content had changed (the B0 top's, from its ECO stage on, for its new clock
+ECO), and ran every level's `signoff run` and every own check of both
+revisions. Every own check of both revisions passes, the B0 flat timing's
+boundary spread among them; the one listed miss is the B0 tile's
+utilization of A0's outline (`b0-utilization`), which its check reports as
+open. The figures below come from clean-5 at 41706ec unless a row names
+another run. The commit after 41706ec that records clean-5 changes only records,
+documents and `signoff/pending` (its `b0-flat-timing` row removed).
 
 | Level | Sign-off | Setup SS | Hold FF | Cell area | Power | Layout |
 |---|---|---|---|---|---|---|
@@ -37,12 +39,13 @@ clean-4 at acaf265 unless a row names another run.
 | A0 top | `SIGNOFF PASS`, 29 checks | +8.2 ps | +6.0 ps | 2,796.7 um2 | 376.97 mW | built at bc298d1 (clean-3) |
 | B0 tile | `SIGNOFF PASS`, 29 checks | +2.8 ps | +10.7 ps | 2,385.5 um2 | 83.58 mW | built at bc298d1 (clean-3) |
 | B0 front end | `SIGNOFF PASS`, 29 checks | +2.7 ps | +2.6 ps (`scan_in[2]` to a chain head) | 2,436.7 um2 | 36.69 mW | built at 7d34b25, with three hold ECO buffers |
-| B0 top | `SIGNOFF PASS`, 30 checks | +3.2 ps | +9.0 ps | 2,889.7 um2 | 376.19 mW | built at 7d34b25 |
+| B0 top | `SIGNOFF PASS`, 30 checks | +2.9 ps | +9.7 ps | 2,890.2 um2 | 376.20 mW | built at 41706ec (clean-5), with the clock ECO |
 
-At acaf265 each stage whose inputs' content had changed since (the ECO
-stages, whose hold ECO is newer) was redone and gave the same database, so
-no final stage changed; `runs/clean-4-a0.sha256` and
-`runs/clean-4-b0.sha256` hold the digests of the final files.
+At 41706ec only the B0 top's stages from its ECO stage on were redone. The
+other five levels' final files equal clean-4's (`runs/clean-4-a0.sha256` and
+`runs/clean-4-b0.sha256`,
+compared by `scripts/compare_builds.py --against`), and
+`runs/clean-5-b0.sha256` holds the digests of B0's final files.
 
 Release 1.0 is commit 6ef0477, where revision A0 was signed off from run
 clean-1 (`runs/clean-1.rst`); it carries no tag. Its front end was signed
@@ -68,7 +71,7 @@ supply: `aca_top` joins its ports `scan_in[3:0]` to the front end's
   hold by 4.0 to 6.0 ps at FF after routing.
 
 Since 1.0, B0's back end has changed in its own patches (`eco/b0/64` to
-`68`):
+`69`):
 
 - The tree stage orders each scan chain by clock leaf once the tree is built,
   and moves a chain's end off a clock gate's tree (`eco/b0/flow/scan_order.tcl`).
@@ -79,14 +82,20 @@ Since 1.0, B0's back end has changed in its own patches (`eco/b0/64` to
   allowance of 11 points (`doc/floorplan.rst`, Revision B0 back end).
 - The swap ECO keeps a 2 ps setup margin and works through every endpoint
   below it (`eco/b0/68`).
+- The top's routed database gets a clock ECO after its hold ECO
+  (`eco/b0/69`, `eco/b0/flow/clock_eco.tcl`): a BUFx4 stage in front of
+  each tile's tap, a BUFx2 for the front end's tap, and a BUFx4 leaf buffer
+  beside `u_reset_control.frontend_rst_n`, which the tree builder had hung on
+  a branch net one leaf stage short (`doc/floorplan.rst`, Port register
+  spread).
 
-B0's flat timing in clean-4 meets setup (+3.2 ps at SS), hold (+0.6 ps at
-FF), slew and load in all four sessions, and fails the boundary spread: 42.5
-to 51.5 ps at SS at every boundary, and at FF 33.2 ps at the front end and
-30.3 ps at `u_tile3`. Every boundary runs from the top's
-`u_reset_control.frontend_rst_n`, clocked 44 ps ahead of the top's mean at
-SS, to top registers in `u_export` and `u_core_registers`, so the spread
-lies in the top's own tree.
+B0's flat timing in clean-5 passes all four sessions: setup +2.9 ps at SS,
+hold +9.7 ps (func) and +10.9 ps (shift) at FF, no slew or load over, and
+every boundary within 30 ps: 13.2 to 18.7 ps at SS, 20.7 to 27.5 ps at FF.
+In clean-4, before the clock ECO, the boundaries spread over 42.5 to
+51.5 ps at SS, since the partitions' registers saw the clock 15 to 25 ps
+ahead of the top's and `u_reset_control.frontend_rst_n` 44 ps ahead of the
+top's mean.
 
 CI (`bash .ci/run`, which runs `make ci`) covers both revisions: the
 function run (`signoff run --only lock,design,bench` with coverage and
@@ -109,15 +118,15 @@ alone, since the SDCs set no clock slew limit.
 | Hold, tile, routed, FF | 8 ps uncertainty | +7.7 ps | +10.7 ps | met in both |
 | Core clock, front end, routed, setup at SS | 0.8 ns | +1.4 ps | +2.7 ps | met in both |
 | Hold, front end, routed, FF, with the 0 ps scan inputs | 8 ps uncertainty | +1.6 ps | +2.6 ps | met in both |
-| Core clock and hold, top, routed | 0.8 ns, 8 ps | +8.2 ps setup, +6.0 ps hold | +3.2 ps, +9.0 ps | met in both |
-| Port-register skew at the top | 40 ps from the mean | 10.5 ps at SS | 7.8 ps at SS | met in both |
-| Top clock tree across partition boundaries | 30 ps | front end 26.7 ps, tiles 22.6 to 26.7 ps at SS (flat) | 42.5 to 51.5 ps at SS (flat) | A0 met; B0 open (`b0-flat-timing`) |
+| Core clock and hold, top, routed | 0.8 ns, 8 ps | +8.2 ps setup, +6.0 ps hold | +2.9 ps, +9.7 ps | met in both |
+| Port-register skew at the top | 40 ps from the mean | 10.5 ps at SS | 6.3 ps at SS | met in both |
+| Top clock tree across partition boundaries | 30 ps | front end 26.7 ps, tiles 22.6 to 26.7 ps at SS; 15.2 to 20.8 ps at FF (flat) | front end 18.7 ps, tiles 13.2 to 16.7 ps at SS; 20.7 to 27.5 ps at FF (flat) | met in both |
 | Slew and load across the hierarchy | the kit's limits inside every level | no cell over (flat) | no cell over (flat) | met in both |
 | SLVT share per partition | 25% at most | tile 0.6%, front end 2.3% | tile 0.5%, front end 1.3% | met in both |
 | Utilization of the final partitions | A0's flow bound 62%, B0's 66% | tile 55.6%, front end 61.2% | tile 58.1%, front end 66.0% | met |
 | B0 utilization of A0's outline | 55% (the check allows 0.5 points) | | tile 53.81%, front end 55.33% (synthesis) | open at the B0 tile (`b0-utilization`): its logic fills 1.2 points less, and none is added to reach a size |
 | Static IR drop, partition share | 1% | passes in both partitions' runs | passes in both partitions' runs | met (estimate: SRAM power as stated) |
-| Static IR drop, top share | 2% | 1.47% VDD, 1.11% VSS; spread 0.38%, 0.48% | 1.47% VDD, 1.11% VSS; spread 0.38%, 0.38% | met in both (estimate) |
+| Static IR drop, top share | 2% | 1.47% VDD, 1.11% VSS; spread 0.38%, 0.48% | 1.47% (worst rail); spread 0.38%, 0.38% | met in both (estimate) |
 | DRC and LVS | no marker beyond a stock block's | pass at every level | pass at every level | met in both |
 | Partition utilization at RTL freeze | 51% | tile 51.2%, front end 51.0% | | met |
 | Top channels | 10 um at most | 9.72 um and 8.1 um | the same floorplan | met in both |
@@ -127,10 +136,10 @@ alone, since the SDCs set no clock slew limit.
 | Sign-off | `SIGNOFF PASS` at every level | every level | every level | met in both |
 | Four-state reset check | no control output unknown after reset | none at any level | none at any level | met in both |
 | Scan shift simulation | every chain flushes | 13 chains | 13 chains | met in both |
-| Flat timing across the levels | setup at SS, hold at SS and FF, both modes, slew and load, boundaries within 30 ps | all four sessions pass | setup, hold, slew and load pass; the boundaries fail | A0 met; B0 open (`b0-flat-timing`) |
+| Flat timing across the levels | setup at SS, hold at SS and FF, both modes, slew and load, boundaries within 30 ps | all four sessions pass | all four sessions pass | met in both |
 
 `runs/aca_top_routed.png` and `runs/aca_top_b0_routed.png` show the two
-tops' GDS as clean-4 holds them, drawn by `flow/layout_image.py` in their
+tops' GDS as clean-5 holds them, drawn by `flow/layout_image.py` in their
 image stage.
 
 `BUCKETS_PER_WORD` is 8, the largest accepted value, because the first
@@ -154,21 +163,6 @@ cells and SRAMs fill 51% of each partition's core (`doc/floorplan.rst`).
 
 Open items:
 
-- B0's flat timing fails on the boundary spread (`b0-flat-timing`, Status).
-  Seven builds have tried to mend it: b0-top-1, b0-top-2 (with pin buffers
-  and a fanout bound), a post-route trim by threshold-voltage swaps on
-  scratch copies of b0-top-2, clean-1 (the partitions' branch registers
-  moved to leaves), b0-top-3 (20 um leaves, long clock wires split),
-  b0-top-5 (the slow leaves' drivers at their registers) and b0-top-6 (scan
-  chains ordered by clock leaf); clean-4 rebuilt the B0 top with no change
-  aimed at it. The best, b0-top-5, read the front end 42.6 ps at
-  SS, the tiles 25.7 to 29.4 ps, and every boundary within 30 ps at FF. In
-  b0-top-6 and clean-4 each boundary's earliest register is the top's
-  `u_reset_control.frontend_rst_n`, a single register that the top's branch
-  balance does not hold to a budget. At the tree stage of clean-2's B0 top
-  the top's 349 boundary registers lay within -4.2 to +3.3 ps of the top's
-  mean (`runs/clean-2.rst`), so the early register arises after the tree
-  stage or in the flat measure.
 - The B0 tile's logic fills 53.8% of A0's core against the 55% that the plan
   gives for the drop (the check allows 0.5 points), and no logic is added to
   reach a size (`b0-utilization`).
@@ -177,7 +171,9 @@ Open items:
   2026-12-30. The slot counts were steered by hand in clean-3
   (`runs/clean-3.rst`, Scheduling), because a placement or final report
   holds 8 slots while it keeps one to three cores busy; they were not
-  steered in clean-4's part at acaf265.
+  steered in clean-4's part at acaf265, and in clean-5 once, so that the B0
+  top's ECO stage could start beside the four partition sign-off runs
+  (`runs/clean-5.rst`, Timeline).
 - A0's swap ECO has the fault that `eco/b0/68` fixes in B0 (no setup margin);
   A0 keeps it, and its front end passes sign-off at +1.4 ps.
 - In clean-2's B0 tile 65 hold buffers sit on flop outputs into XNOR2 gates
@@ -186,7 +182,19 @@ Open items:
 - Top detailed routing took 1.5 to 2.2 hours at 12 threads (five to 28
   passes, 5,400 to 6,700 markers in the first), most of them M2 and M3
   spacing in the top logic; clean-4's B0 top took 2 h 9 min and 28 passes,
-  twenty of them at 2 markers.
+  twenty of them at 2 markers. The clock ECO's incremental route of twelve
+  nets went over the whole B0 top as well: 1 h 57 min at 8 threads, seven
+  passes (622, 602, 602, 12, 2, 2 and 0 markers).
+- The B0 clock ECO's edits were chosen on clean-4's routed B0 top, and the
+  tree stage still balances the partitions' branches on placement
+  parasitics, which read them about 20 ps slower than routed. A new layout
+  of the B0 top needs its flat timing read again before the ECO is trusted;
+  the script stops unless it finds exactly one register on a branch net,
+  and the flat timing judges the result. On the top's own views after the
+  ECO the tiles' mean register arrival reads 17 to 20 ps after the top's at SS,
+  because a view's insertion delay is taken with a 30 ps input transition
+  and reads about 8 ps slower than the same tile in the flat timing. The
+  flat margin at FF is 2.5 ps (`u_tile3`, 27.5 ps against 30).
 - The random word of each row is built so that each of its bits depends only
   on the 17 bits of the hashed input at and below it. For one flow, whose input
   changes by its sequence number, the high bits therefore change slowly
